@@ -1,0 +1,142 @@
+// Flit unpacker
+
+module d2d_rx_unpacker (
+    input  wire         rx_clk,
+    input  wire         rst,
+    input  wire         core_rst,
+    input  wire [255:0] rx_data,
+    output reg          init_ack_seen,
+    output reg  [5:0]   credit_gray,
+    output reg          rb_wr_en,
+    output reg          rb_wr_half,
+    output reg  [5:0]   rb_wr_index,
+    output wire [255:0] rb_wr_data,
+    output reg  [63:0]  fill_toggle
+);
+
+    localparam [255:0] INIT_ACK = {16{16'hA5A5}};
+
+    localparam [1:0] POS_DROP = 2'd0;
+    localparam [1:0] POS_HEADER = 2'd1;
+    localparam [1:0] POS_DATA0 = 2'd2;
+    localparam [1:0] POS_DATA1 = 2'd3;
+
+    reg  [255:0] capture;
+    reg  [1:0]   ack_run;
+    reg  [1:0]   position;
+
+    wire         is_ack;
+    wire         run_done;
+    wire [3:0]   flit_type;
+    wire         fill_header;
+    wire         credit_return;
+    wire [5:0]   credit_count;
+    wire [5:0]   credit_next;
+    wire         toggle_clk;
+    wire [63:0]  toggle_flip;
+
+    genvar i;
+
+    // Capture every flit at the pins
+    always @(posedge rx_clk) begin
+        capture <= rx_data;
+    end
+
+    assign rb_wr_data = capture;
+
+    // Find the framing after a run of three INIT_ACK flits
+    assign is_ack = (capture == INIT_ACK);
+    assign run_done = is_ack & (ack_run >= 2'd2);
+
+    always @(posedge rx_clk) begin
+        if (rst) begin
+            ack_run <= 2'd0;
+            init_ack_seen <= 1'b0;
+        end else begin
+            if (!is_ack) begin
+                ack_run <= 2'd0;
+            end else if (ack_run != 2'd3) begin
+                ack_run <= ack_run + 2'd1;
+            end
+            if (run_done) begin
+                init_ack_seen <= 1'b1;
+            end
+        end
+    end
+
+    // Decode the flit at a header position
+    assign flit_type = capture[255:252];
+    assign fill_header = (position == POS_HEADER) & (flit_type == 4'h2);
+    assign credit_return = (position == POS_HEADER) & ((flit_type == 4'h2) | (flit_type == 4'h0)) & capture[245];
+
+    // Step through header and data positions
+    always @(posedge rx_clk) begin
+        if (rst) begin
+            position <= POS_DROP;
+            rb_wr_en <= 1'b0;
+            rb_wr_half <= 1'b0;
+        end else if (run_done) begin
+            position <= POS_HEADER;
+            rb_wr_en <= 1'b0;
+            rb_wr_half <= 1'b0;
+        end else begin
+            case (position)
+                POS_HEADER: begin
+                    position <= fill_header ? POS_DATA0 : POS_HEADER;
+                end
+                POS_DATA0: begin
+                    position <= POS_DATA1;
+                end
+                POS_DATA1: begin
+                    position <= POS_HEADER;
+                end
+                default: begin
+                    position <= POS_DROP;
+                end
+            endcase
+            rb_wr_en <= fill_header | (position == POS_DATA0);
+            rb_wr_half <= (position == POS_DATA0);
+        end
+    end
+
+    always @(posedge rx_clk) begin
+        if (fill_header) begin
+            rb_wr_index <= capture[251:246];
+        end
+    end
+
+    // Count returned write credits in Gray code for the core
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : credit_bits
+            assign credit_count[i] = ^credit_gray[5:i];
+        end
+    endgenerate
+
+    assign credit_next = (credit_count + 6'd1) ^ ((credit_count + 6'd1) >> 1);
+
+    always @(posedge rx_clk) begin
+        if (rst) begin
+            credit_gray <= 6'd0;
+        end else if (credit_return) begin
+            credit_gray <= credit_next;
+        end
+    end
+
+    // Flip the fill-done toggle with the second data flit's write, on the falling edge.
+    // Only the core reset clears the toggles, so that a link reset cannot make or lose a fill event.
+    d2d_clock_inv u_toggle_clock (
+        .clk   (rx_clk),
+        .clk_n (toggle_clk)
+    );
+
+    assign toggle_flip = {63'd0, rb_wr_en & rb_wr_half} << rb_wr_index;
+
+    always @(posedge toggle_clk) begin
+        if (core_rst) begin
+            fill_toggle <= 64'd0;
+        end else begin
+            fill_toggle <= fill_toggle ^ toggle_flip;
+        end
+    end
+
+endmodule
