@@ -1,0 +1,75 @@
+# Placement
+
+source $::env(FLOW_DIR)/load.tcl
+read_checkpoint {slow fast}
+
+# derate both corners by 5% for on-chip variation and the macros' typical-only views by 10%, as the constraints do
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach macro $::env(MACRO_MASTERS) {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+set_dont_use $::env(PLACE_DONT_USE)
+set density $::env(PLACE_DENSITY)
+
+# place once to find the registers' neighbours, then stitch the chains by location
+global_placement -timing_driven -density $density
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_connect
+
+# place the new scan cells among the others, then legalize
+global_placement -incremental -density $density
+detailed_placement
+
+# repair slew, load and fanout, then setup at both corners; hold waits for the clock tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# report the worst and total negative slack of each clock, setup at the slow corner and hold at the fast one
+proc clock_slacks {corner delay out} {
+    foreach clock [all_clocks] {
+        set name [get_property $clock name]
+        set file $::env(STAGE_DIR)/$::env(DESIGN).paths.txt
+        report_checks -path_delay $delay -corner $corner -path_group $name -group_path_count 1000000 \
+            -endpoint_path_count 1 -format end > $file
+        set worst ""
+        set total 0.0
+        set ends 0
+        set lines [open $file]
+        foreach line [split [read $lines] "\n"] {
+            set slack [lindex $line end-1]
+            if {[llength $line] >= 5 && [lindex $line end] in {(MET) (VIOLATED)} && [string is double -strict $slack]} {
+                incr ends
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                }
+            }
+        }
+        close $lines
+        file delete $file
+        puts $out [format "%-6s %-5s %-12s %8s %12.1f %7d" $corner $delay $name $worst $total $ends]
+    }
+}
+estimate_parasitics -placement
+set timing [open $::env(STAGE_DIR)/$::env(DESIGN).timing.txt w]
+puts $timing [format "%-6s %-5s %-12s %8s %12s %7s" corner check clock wns_ps tns_ps ends]
+clock_slacks slow max $timing
+clock_slacks fast min $timing
+close $timing
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_checkpoint_files

@@ -1,0 +1,280 @@
+# Scan chain stitching
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
+set chains  $::env(SCAN_CHAINS)
+set stripe  [expr {round($::env(SCAN_STRIPE) * $dbu)}]
+set fanout  $::env(SCAN_ENABLE_FANOUT)
+set lockup  [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set buffer  [$db findMaster $::env(SCAN_BUFFER_CELL)]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# order objects along horizontal stripes, west to east and back, so that neighbours in the order lie close
+proc serpentine {items} {
+    set keyed {}
+    foreach item $items {
+        lassign [lindex $item 1] x y
+        set band [expr {$y / $::stripe}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [lindex $item 0]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
+# name each register's domain by the clocks at its clock pin, with the edge
+proc domain_of {inst} {
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getName] eq "CLK"} {
+            set pin [get_pins -quiet "[$inst getName]/[$mterm getName]"]
+            if {$pin eq ""} {
+                return ""
+            }
+            set names {}
+            foreach clock [get_property $pin clocks] {
+                lappend names [get_property $clock name]
+            }
+            set edge [expr {[string match SDFL* [$master getName]] || [string match DFFL* [$master getName]] ? "fall" : "rise"}]
+            return [expr {[llength $names] ? "[join [lsort $names] +]:$edge" : ""}]
+        }
+    }
+    return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        set domain($inst) [domain_of $inst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend scan_flops $inst
+        }
+    }
+}
+
+# find the driving register of a net, through buffers and inverters
+proc driving_register {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# keep synchronizer first stages out of the chains: a first stage samples a register of another domain, and its
+# output must feed the second stage alone, which stitching would break; such a flop goes back to its plain twin
+set plain_rules {}
+foreach rule [split $::env(SCAN_TWINS) " "] {
+    lassign [split $rule :] plain scan
+    lappend plain_rules $scan $plain
+}
+set chained {}
+set first_stages 0
+set unclocked 0
+foreach inst $scan_flops {
+    set source [driving_register [[$inst findITerm D] getNet]]
+    set crossing [expr {$source ne "" && [info exists domain($source)] && $domain($source) ne "" && $domain($source) ne $domain($inst)}]
+    if {$crossing || $domain($inst) eq ""} {
+        if {$crossing} {
+            incr first_stages
+        } else {
+            incr unclocked
+        }
+        set name [$inst getName]
+        set plain_inst [odb::dbInst_create $block [$db findMaster [string map $plain_rules [[$inst getMaster] getName]]] "${name}_plain"]
+        foreach term {CLK D QN} {
+            set net [[$inst findITerm $term] getNet]
+            if {$net ne "NULL"} {
+                [$plain_inst findITerm $term] connect $net
+            }
+        }
+        lassign [centre $inst] x y
+        $plain_inst setLocation [expr {$x - [[$plain_inst getMaster] getWidth] / 2}] [[$inst getBBox] yMin]
+        $plain_inst setPlacementStatus PLACED
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] addInst $plain_inst
+        }
+        odb::dbInst_destroy $inst
+        $plain_inst rename $name
+        continue
+    }
+    lappend chained $inst
+}
+puts "scan: [llength $chained] flops to stitch, $first_stages synchronizer first stages and $unclocked unclocked flops left out"
+if {[llength $chained] < $chains} {
+    error "scan: too few flops to stitch"
+}
+
+# order each domain by location, the domains one after another, then cut the sequence into equal chains
+set domains {}
+foreach inst $chained {
+    lappend members($domain($inst)) $inst
+}
+set sequence {}
+foreach name [lsort [array names members]] {
+    lappend domains $name
+    set items {}
+    foreach inst $members($name) {
+        lappend items [list $inst [centre $inst]]
+    }
+    lappend sequence {*}[serpentine $items]
+}
+
+proc output_net {inst term} {
+    set iterm [$inst findITerm $term]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_${term}_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+proc place_between {inst a b} {
+    lassign $a xa ya
+    lassign $b xb yb
+    $inst setLocation [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]
+    $inst setPlacementStatus PLACED
+}
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set scan_enable [port_net $::env(SCAN_ENABLE_PORT)]
+set total [llength $sequence]
+set lockups 0
+set report [open $::env(STAGE_DIR)/$::env(DESIGN).scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set previous ""
+    set source [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set segments {}
+    for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $sequence $index]
+
+        # hold the data for half a cycle in a lockup latch on the launching clock where the domain changes
+        if {$previous ne "" && $domain($previous) ne $domain($inst)} {
+            set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$lockups"]
+            [$latch findITerm D] connect $source
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set source [output_net $latch Q]
+            place_between $latch [centre $previous] [centre $inst]
+            incr lockups
+        }
+        if {$previous eq "" || $domain($previous) ne $domain($inst)} {
+            lappend segments [list $domain($inst) 0]
+        }
+        lset segments end 1 [expr {[lindex $segments end 1] + 1}]
+
+        [$inst findITerm SI] connect $source
+        [$inst findITerm SE] connect $scan_enable
+        set source [output_net $inst QN]
+        set previous $inst
+    }
+
+    # drive the scan output through a buffer from the last flop, in place of the RTL's tie-off
+    set out_net [port_net "$::env(SCAN_OUT_PORT)\[$chain\]"]
+    set out_buffer ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set out_buffer $driver
+                [$driver findITerm A] disconnect
+            } else {
+                $iterm disconnect
+            }
+        }
+    }
+    if {$out_buffer eq ""} {
+        set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        [$out_buffer findITerm Y] connect $out_net
+    }
+    [$out_buffer findITerm A] connect $source
+    place_between $out_buffer [centre $previous] [centre $previous]
+    puts $report "chain $chain: [expr {$last - $first + 1}] flops, segments [join $segments {, }]"
+}
+
+# remove tie cells left without a load
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                set loads [expr {$loads + [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            }
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# build the scan enable's buffer tree by location, a buffer for each group of neighbouring loads
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+    lappend loads [list $iterm [centre [$iterm getInst]]]
+}
+set level 0
+while {[llength $loads] > $fanout} {
+    set ordered [serpentine $loads]
+    set next {}
+    for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
+        set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
+        set tree_buffer [odb::dbInst_create $block $buffer "scan_enable_buffer_${level}_[expr {$start / $fanout}]"]
+        set net [odb::dbNet_create $block "scan_enable_${level}_[expr {$start / $fanout}]"]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$tree_buffer findITerm Y] connect $net
+        set count [llength $group]
+        $tree_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $tree_buffer setPlacementStatus PLACED
+        set input [$tree_buffer findITerm A]
+        $input connect $scan_enable
+        lappend next [list $input [centre $tree_buffer]]
+    }
+    set loads $next
+    incr level
+}
+puts $report "lockup latches: $lockups, scan enable tree levels: $level"
+close $report
+puts "scan: stitched $total flops into $chains chains over [llength $domains] domains with $lockups lockup latches, scan enable tree of $level levels"

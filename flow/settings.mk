@@ -1,0 +1,81 @@
+# Flow settings by stage
+
+# design and kit
+DESIGN        := ameland_d2d
+FLOW_HOME     ?= /opt/orfs/flow
+KIT_DIR       ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR   := $(KIT_DIR)/lib/NLDM
+MACRO_MASTERS := fakeregfile_64x64 fakeram7_64x28
+THREADS       := 8
+BUILD         := build
+PYTHON        ?= python3
+
+# synthesis
+SYNTH_RTL      ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC       ?= constraints/ameland_d2d_func.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+
+# floorplan: size, rows and taps
+FP_SITE             := asap7sc7p5t
+FP_UTILIZATION      := 0.63
+FP_CORE_MARGIN      := 1.08
+FP_TAP_CELL         := TAPCELL_ASAP7_75t_L
+FP_TAP_DISTANCE     := 25
+FP_MACRO_HALO       := 1.0
+FP_LANE_BAND        := 15
+FP_CELL_CHANNEL     := 16
+ROUTE_SIGNAL_LAYERS := M2-M7
+ROUTE_CLOCK_LAYERS  := M4-M7
+SCAN_TWINS          := DFFHQN:SDFH DFFLQN:SDFL
+
+# floorplan: macros by module and function, as patterns on instance names
+FP_MACROS_WCB0  ?= ^link\[0\]\.u_wcb\.data
+FP_MACROS_MASK0 ?= ^link\[0\]\.u_wcb\.u_mask_ram
+FP_MACROS_RB0   ?= ^link\[0\]\.u_return_buffer\.data
+FP_MACROS_META0 ?= ^link\[0\]\.u_miss\.
+FP_MACROS_WCB1  ?= ^link\[1\]\.u_wcb\.data
+FP_MACROS_MASK1 ?= ^link\[1\]\.u_wcb\.u_mask_ram
+FP_MACROS_RB1   ?= ^link\[1\]\.u_return_buffer\.data
+FP_MACROS_META1 ?= ^link\[1\]\.u_miss\.
+
+# floorplan: each module's toggles, synchronizers and pick registers fenced beside its return buffer
+FP_FENCE_SYNC0   ?= ^(link\[0\]\.u_unpacker\.fill_toggle|u_return\.part\[0\])
+FP_FENCE_SYNC1   ?= ^(link\[1\]\.u_unpacker\.fill_toggle|u_return\.part\[1\])
+FP_FENCE_DENSITY := 0.5
+
+# floorplan: pins
+PIN_BUMP_ORDER             := views/bump_order.csv
+PIN_CORNER_CLEARANCE       := 2.0
+PIN_LAYERS_VERTICAL_EDGE   := M4 M6
+PIN_LAYERS_HORIZONTAL_EDGE := M5 M7
+
+# power grid
+PDN_TOP_PITCH  := 25
+PDN_BUMP_PITCH := 50
+
+# placement and scan
+PLACE_DENSITY      := 0.66
+PLACE_SETUP_MARGIN := 0
+PLACE_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL \
+    SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+SCAN_CHAINS        := 16
+SCAN_STRIPE        := 10
+SCAN_ENABLE_FANOUT := 32
+SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_L
+SCAN_BUFFER_CELL   := BUFx4_ASAP7_75t_L
+SCAN_ENABLE_PORT   := scan_en
+SCAN_IN_PORT       := scan_in
+SCAN_OUT_PORT      := scan_out
+
+# settings whose values each stage's stamp holds
+SYNTH_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS SYNTH_RTL SDC_FUNC SDC_HELPER_DIR
+FLOORPLAN_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS SDC_FUNC FP_SITE FP_UTILIZATION FP_CORE_MARGIN FP_TAP_CELL \
+    FP_TAP_DISTANCE FP_MACRO_HALO FP_LANE_BAND FP_CELL_CHANNEL ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS SCAN_TWINS \
+    FP_MACROS_WCB0 FP_MACROS_MASK0 FP_MACROS_RB0 FP_MACROS_META0 FP_MACROS_WCB1 FP_MACROS_MASK1 FP_MACROS_RB1 \
+    FP_MACROS_META1 FP_FENCE_SYNC0 FP_FENCE_SYNC1 FP_FENCE_DENSITY PIN_BUMP_ORDER PIN_CORNER_CLEARANCE PIN_LAYERS_VERTICAL_EDGE PIN_LAYERS_HORIZONTAL_EDGE
+PDN_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS SDC_FUNC FP_MACRO_HALO PDN_TOP_PITCH PDN_BUMP_PITCH
+PLACE_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS SDC_FUNC SCAN_TWINS PLACE_DENSITY PLACE_SETUP_MARGIN PLACE_DONT_USE \
+    SCAN_CHAINS SCAN_STRIPE SCAN_ENABLE_FANOUT SCAN_LOCKUP_CELL SCAN_BUFFER_CELL SCAN_ENABLE_PORT SCAN_IN_PORT \
+    SCAN_OUT_PORT
+
+export $(sort $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(PDN_VARIABLES) $(PLACE_VARIABLES)) KIT_LIB_DIR THREADS
