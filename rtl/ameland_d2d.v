@@ -1,7 +1,7 @@
 // Ameland-D2D die-to-die adapter
 
 module ameland_d2d #(
-    parameter ENTRIES = 64
+    parameter ENTRIES = 60
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -1,7 +1,7 @@
 // Hazard table
 
 module d2d_hazard #(
-    parameter ENTRIES = 64
+    parameter ENTRIES = 60
 ) (
     input  wire                      clk,
     input  wire                      rst,

@@ -1,7 +1,7 @@
 // Request intake
 
 module d2d_intake #(
-    parameter ENTRIES = 64
+    parameter ENTRIES = 60
 ) (
     input  wire         clk,
     input  wire         rst,

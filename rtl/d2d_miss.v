@@ -1,7 +1,7 @@
 // Miss tracker
 
 module d2d_miss #(
-    parameter ENTRIES = 64
+    parameter ENTRIES = 60
 ) (
     input  wire                clk,
     input  wire                rst,

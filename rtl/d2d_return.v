@@ -1,7 +1,7 @@
 // Return engine
 
 module d2d_return #(
-    parameter ENTRIES = 64
+    parameter ENTRIES = 60
 ) (
     input  wire                   clk,
     input  wire                   rst,

@@ -1,7 +1,7 @@
 // Send queues and hand-over arbiter
 
 module d2d_send_queue #(
-    parameter ENTRIES = 64
+    parameter ENTRIES = 60
 ) (
     input  wire                    clk,
     input  wire                    rst,
