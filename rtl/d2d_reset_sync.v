@@ -35,7 +35,21 @@ module d2d_reset_sync (
         delay_n[1] <= delay_n[0];
     end
 
-    // Pass the pin straight through in shift mode
-    assign rst_n_out = scan_mode ? rst_n_in : delay_n[1];
+    // Pass the pin straight through in shift mode.
+    // The select is built from kit cells so that synthesis keeps the delayed reset as the only functional path.
+    wire scan_mode_n;
+
+    INVx1_ASAP7_75t_L u_select_inv (
+        .A (scan_mode),
+        .Y (scan_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_L u_select (
+        .A1 (delay_n[1]),
+        .A2 (scan_mode_n),
+        .B1 (rst_n_in),
+        .B2 (scan_mode),
+        .Y  (rst_n_out)
+    );
 
 endmodule
