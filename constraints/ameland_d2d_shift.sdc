@@ -1,0 +1,55 @@
+# Ameland-D2D scan shift mode
+
+set shift_period 5000
+set shift_budget [expr {0.4 * $shift_period}]
+
+# Shift clock
+create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
+
+# Forwarded clocks, scan_clk through the tx mux and the inverter at each module's lanes
+create_generated_clock -name tx0_fwd_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -invert [get_ports tx0_fwd_clk]
+create_generated_clock -name tx1_fwd_clk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -invert [get_ports tx1_fwd_clk]
+
+set shift_clocks [get_clocks {scan_clk tx0_fwd_clk tx1_fwd_clk}]
+set_clock_uncertainty -setup 30 $shift_clocks
+set_clock_uncertainty -hold 10 $shift_clocks
+
+# Test controls
+# Hold scan_mode high so that the clock mux at each domain root passes scan_clk and the reset pins bypass their synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_en high because this mode only shifts the chains and the clock gates pass every edge.
+set_case_analysis 1 [get_ports scan_en]
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Typical-only macro views
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
+
+source /opt/signoff/sdc.tcl
+
+# Data and reset ports on scan_clk, the resets acting directly on their domains
+set shift_inputs [get_ports {core_rst_n tx_rst_n rx0_rst_n rx1_rst_n ring_rst_n
+    rd_valid rd_addr* rd_half rd_tag* wr_valid wr_addr* wr_tag* wr_data* wr_mask* ret_credit
+    rx0_data* rx1_data* ring_in ring_shift ring_update scan_in*}]
+set shift_outputs [get_ports {rd_ready wr_ready wr_resp_valid wr_resp_tag* ret_valid ret_data* ret_tag* ret_half ret_last ret_error
+    ring_out scan_out*}]
+set shift_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$shift_edge -min 0 $shift_inputs
+set_input_delay {*}$shift_edge -max $shift_budget $shift_inputs
+set_output_delay {*}$shift_edge -min 0 $shift_outputs
+set_output_delay {*}$shift_edge -max $shift_budget $shift_outputs
+
+# TX lanes against their forwarded clock at the pins
+set_output_delay -clock tx0_fwd_clk -min 0 [get_ports tx0_data*]
+set_output_delay -clock tx0_fwd_clk -max $shift_budget [get_ports tx0_data*]
+set_output_delay -clock tx1_fwd_clk -min 0 [get_ports tx1_data*]
+set_output_delay -clock tx1_fwd_clk -max $shift_budget [get_ports tx1_data*]
