@@ -1,0 +1,1449 @@
+// Ameland-D2D top-level testbench
+`timescale 1ns/1ps
+
+module ameland_d2d_tb;
+  import d2d_tb_pkg::*;
+
+  localparam real RESET_MIN = 24.0;
+  localparam real RING_RESET_MIN = 80.0;
+  localparam real RING_PERIOD = 10.0;
+  localparam real SAMPLE_DELAY = 0.3;
+
+  localparam int CORE = 1;
+  localparam int TX = 2;
+  localparam int RX0 = 4;
+  localparam int RX1 = 8;
+  localparam int RING = 16;
+  localparam int LINK_RESETS = TX | RX0 | RX1;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic rx0_clk = 1'b0;
+  logic rx1_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic tx_rst_n = 1'b1;
+  logic rx0_rst_n = 1'b1;
+  logic rx1_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // L2 ports
+  logic         rd_valid;
+  logic         rd_ready;
+  logic [29:0]  rd_addr;
+  logic         rd_half;
+  logic [7:0]   rd_tag;
+  logic         wr_valid;
+  logic         wr_ready;
+  logic [29:0]  wr_addr;
+  logic [7:0]   wr_tag;
+  logic [511:0] wr_data;
+  logic [63:0]  wr_mask;
+  logic         wr_resp_valid;
+  logic [7:0]   wr_resp_tag;
+  logic         ret_valid;
+  logic [255:0] ret_data;
+  logic [7:0]   ret_tag;
+  logic         ret_half;
+  logic         ret_last;
+  logic         ret_error;
+  logic         ret_credit;
+
+  // link
+  logic         tx0_fwd_clk;
+  logic         tx1_fwd_clk;
+  logic [255:0] tx0_data;
+  logic [255:0] tx1_data;
+  logic [255:0] rx0_data;
+  logic [255:0] rx1_data;
+  logic [1:0]   far_init;
+  logic [1:0]   far_up;
+
+  // ring and scan
+  logic         ring_in = 1'b0;
+  logic         ring_shift = 1'b0;
+  logic         ring_update = 1'b0;
+  logic         ring_out;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  logic         link_hold = 1'b0;
+  logic         link_hold_strict = 1'b0;
+
+  ameland_d2d dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .rd_addr       (rd_addr),
+    .rd_half       (rd_half),
+    .rd_tag        (rd_tag),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_addr       (wr_addr),
+    .wr_tag        (wr_tag),
+    .wr_data       (wr_data),
+    .wr_mask       (wr_mask),
+    .wr_resp_valid (wr_resp_valid),
+    .wr_resp_tag   (wr_resp_tag),
+    .ret_valid     (ret_valid),
+    .ret_data      (ret_data),
+    .ret_tag       (ret_tag),
+    .ret_half      (ret_half),
+    .ret_last      (ret_last),
+    .ret_error     (ret_error),
+    .ret_credit    (ret_credit),
+    .tx_clk        (tx_clk),
+    .tx_rst_n      (tx_rst_n),
+    .tx0_fwd_clk   (tx0_fwd_clk),
+    .tx1_fwd_clk   (tx1_fwd_clk),
+    .tx0_data      (tx0_data),
+    .tx1_data      (tx1_data),
+    .rx0_clk       (rx0_clk),
+    .rx0_rst_n     (rx0_rst_n),
+    .rx1_clk       (rx1_clk),
+    .rx1_rst_n     (rx1_rst_n),
+    .rx0_data      (rx0_data),
+    .rx1_data      (rx1_data),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in       (ring_in),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_out      (ring_out),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  d2d_far_end #(.MODULE(0)) far0 (
+    .tx_fwd_clk (tx0_fwd_clk),
+    .tx_data    (tx0_data),
+    .rx_clk     (rx0_clk),
+    .rx_data    (rx0_data),
+    .link_init  (far_init[0]),
+    .link_up    (far_up[0])
+  );
+
+  d2d_far_end #(.MODULE(1)) far1 (
+    .tx_fwd_clk (tx1_fwd_clk),
+    .tx_data    (tx1_data),
+    .rx_clk     (rx1_clk),
+    .rx_data    (rx1_data),
+    .link_init  (far_init[1]),
+    .link_up    (far_up[1])
+  );
+
+  d2d_l2_driver l2 (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .rd_valid   (rd_valid),
+    .rd_ready   (rd_ready),
+    .rd_addr    (rd_addr),
+    .rd_half    (rd_half),
+    .rd_tag     (rd_tag),
+    .wr_valid   (wr_valid),
+    .wr_ready   (wr_ready),
+    .wr_addr    (wr_addr),
+    .wr_tag     (wr_tag),
+    .wr_data    (wr_data),
+    .wr_mask    (wr_mask),
+    .ret_valid  (ret_valid),
+    .ret_last   (ret_last),
+    .ret_credit (ret_credit)
+  );
+
+  d2d_ref_model scoreboard (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .tx_rst_n         (tx_rst_n),
+    .rx0_rst_n        (rx0_rst_n),
+    .rx1_rst_n        (rx1_rst_n),
+    .link_hold        (link_hold),
+    .link_hold_strict (link_hold_strict),
+    .far_init         (far_init),
+    .rd_valid         (rd_valid),
+    .rd_ready         (rd_ready),
+    .rd_addr          (rd_addr),
+    .rd_half          (rd_half),
+    .rd_tag           (rd_tag),
+    .wr_valid         (wr_valid),
+    .wr_ready         (wr_ready),
+    .wr_addr          (wr_addr),
+    .wr_tag           (wr_tag),
+    .wr_data          (wr_data),
+    .wr_mask          (wr_mask),
+    .wr_resp_valid    (wr_resp_valid),
+    .wr_resp_tag      (wr_resp_tag),
+    .ret_valid        (ret_valid),
+    .ret_data         (ret_data),
+    .ret_tag          (ret_tag),
+    .ret_half         (ret_half),
+    .ret_last         (ret_last),
+    .ret_error        (ret_error)
+  );
+
+  // run settings
+  string       test = "workload";
+  int unsigned seed = 1;
+  real         core_period = 0.6779;
+  real         core_phase = 0.0;
+  real         tx_phase = 0.0;
+  real         rx0_phase = 0.0;
+  real         rx1_phase = 0.0;
+  real         rx0_period = 1.0;
+  real         rx1_period = 1.0;
+  real         ring_phase = 0.0;
+  real         watchdog_ns = 20000.0;
+  bit          progress = 1'b0;
+  logic [63:0] rng = 64'h1;
+  int          fresh_count = 0;
+  realtime     core_edges [$];
+
+  function automatic logic [31:0] random_word();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic real random_real(input real low, input real high);
+    return low + (high - low) * real'(random_word() % 10001) / 10000.0;
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] line;
+    for (int word = 0; word < 16; word++) line[32*word +: 32] = random_word();
+    return line;
+  endfunction
+
+  // a line no generator uses, in the given module
+  function automatic logic [29:0] fresh_line(input bit module_index);
+    logic [29:0] addr;
+    fresh_count++;
+    addr = {6'h2B, 24'(fresh_count * 40503)};
+    if (^addr != module_index) addr[1] = ~addr[1];
+    return addr;
+  endfunction
+
+  // clock generators
+  task automatic core_clock();
+    realtime start;
+    longint edge_count;
+    #(core_phase);
+    start = $realtime;
+    edge_count = 0;
+    forever begin
+      core_clk = ~core_clk;
+      edge_count++;
+      #(start + edge_count * core_period / 2.0 - $realtime);
+    end
+  endtask
+
+  task automatic tx_clock();
+    realtime start;
+    longint edge_count;
+    #(tx_phase);
+    start = $realtime;
+    edge_count = 0;
+    forever begin
+      tx_clk = ~tx_clk;
+      edge_count++;
+      #(start + edge_count * 0.5 - $realtime);
+    end
+  endtask
+
+  task automatic rx0_clock();
+    realtime start;
+    longint edge_count;
+    #(rx0_phase);
+    start = $realtime;
+    edge_count = 0;
+    forever begin
+      rx0_clk = ~rx0_clk;
+      edge_count++;
+      #(start + edge_count * rx0_period / 2.0 - $realtime);
+    end
+  endtask
+
+  task automatic rx1_clock();
+    realtime start;
+    longint edge_count;
+    #(rx1_phase);
+    start = $realtime;
+    edge_count = 0;
+    forever begin
+      rx1_clk = ~rx1_clk;
+      edge_count++;
+      #(start + edge_count * rx1_period / 2.0 - $realtime);
+    end
+  endtask
+
+  task automatic ring_clock();
+    #(ring_phase);
+    forever begin
+      ring_clk = ~ring_clk;
+      #(RING_PERIOD / 2.0);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 64) void'(core_edges.pop_front());
+  end
+
+  // watchdog and progress
+  initial begin
+    forever begin
+      #(500.0);
+      if ($realtime > watchdog_ns) fail($sformatf("watchdog: %s still running at %0.0f ns", test, $realtime));
+      if (progress)
+        $display("%s: %0.0f ns, %0d reads and %0d writes accepted, %0d lines returned (%0d with ret_error)",
+                 test, $realtime, scoreboard.reads_accepted, scoreboard.writes_accepted,
+                 scoreboard.lines_returned, scoreboard.error_returns);
+    end
+  end
+
+  // common steps
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(SAMPLE_DELAY);
+  endtask
+
+  task automatic wait_ready(input real timeout, input string what);
+    realtime limit;
+    limit = $realtime + timeout;
+    forever begin
+      @(posedge core_clk);
+      #(SAMPLE_DELAY);
+      if (rd_ready === 1'b1 || wr_ready === 1'b1) return;
+      if ($realtime > limit) fail($sformatf("%s: intake not ready within %0.0f ns", what, timeout));
+    end
+  endtask
+
+  task automatic wait_quiet(input real timeout, input string what);
+    realtime limit;
+    limit = $realtime + timeout;
+    while (!(l2.idle() && scoreboard.outstanding() == 0 && scoreboard.pending_responses() == 0)) begin
+      @(posedge core_clk);
+      #(SAMPLE_DELAY);
+      if ($realtime > limit)
+        fail($sformatf("%s: not quiet after %0.0f ns (%0d reads outstanding, %0d responses pending)", what,
+                       timeout, scoreboard.outstanding(), scoreboard.pending_responses()));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    l2.read_gen = GEN_NONE;
+    l2.write_gen = GEN_NONE;
+    l2.hot_percent = 0;
+  endtask
+
+  // Keep reset edges 10 ps clear of core edges, since the order of two events at one time step is arbitrary.
+  task automatic clear_of_core_edge();
+    realtime last_edge;
+    realtime next_edge;
+    last_edge = core_edges.size() > 0 ? core_edges[core_edges.size() - 1] : 0.0;
+    next_edge = last_edge + core_period;
+    if ($realtime - last_edge < 0.01) #(0.02);
+    else if (next_edge - $realtime < 0.01) #(next_edge - $realtime + 0.02);
+  endtask
+
+  task automatic set_resets(input int which, input logic level);
+    clear_of_core_edge();
+    if (which & CORE) core_rst_n = level;
+    if (which & TX) tx_rst_n = level;
+    if (which & RX0) rx0_rst_n = level;
+    if (which & RX1) rx1_rst_n = level;
+    if (which & RING) ring_rst_n = level;
+  endtask
+
+  // assert resets together for a length; the ring keeps its own minimum
+  task automatic pulse_reset(input int which, input real length);
+    set_resets(which, 1'b0);
+    if ((which & ~RING) != 0) begin
+      #(length);
+      set_resets(which & ~RING, 1'b1);
+    end
+    if (which & RING) begin
+      if ((which & ~RING) != 0 && length < RING_RESET_MIN) #(RING_RESET_MIN - length);
+      else if ((which & ~RING) == 0) #(length < RING_RESET_MIN ? RING_RESET_MIN : length);
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  function automatic string reset_name(input int which);
+    string text;
+    text = "";
+    if (which & CORE) text = {text, " core"};
+    if (which & TX) text = {text, " tx"};
+    if (which & RX0) text = {text, " rx0"};
+    if (which & RX1) text = {text, " rx1"};
+    if (which & RING) text = {text, " ring"};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  // First bring-up from power-on. The pins fall just after time 0, so that every domain sees an edge of its reset.
+  task automatic bring_up();
+    #(0.01);
+    set_resets(CORE | LINK_RESETS | RING, 1'b0);
+    #(RING_RESET_MIN + random_real(2.0, 6.0));
+    ring_rst_n = 1'b1;
+    #(random_real(2.0, 6.0));
+    for (int step = 0; step < 4; step++) begin
+      set_resets(1 << (random_word() % 4), 1'b1);
+      #(random_real(0.0, 3.0));
+    end
+    set_resets(CORE | LINK_RESETS, 1'b1);
+    wait_ready(3000.0, "bring-up");
+    $display("%s: link up at %0.1f ns", test, $realtime);
+  endtask
+
+  // end of a run: drain, check that every write reached the far end, pass
+  task automatic finish_run();
+    stop_traffic();
+    l2.credit_mode = CREDIT_AT_ONCE;
+    far0.hold_fills = 1'b0;
+    far1.hold_fills = 1'b0;
+    wait_quiet(4000.0, "final drain");
+    #(100.0);
+    scoreboard.drain_check();
+    $display("%s: %0d reads, %0d writes, %0d lines returned, %0d error returns, %0d link-downs, %0d lines resynchronised (%0d short of their writes)",
+             test, scoreboard.reads_accepted, scoreboard.writes_accepted, scoreboard.lines_returned,
+             scoreboard.error_returns, scoreboard.down_events, scoreboard.lines_resynced, scoreboard.writes_discarded);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ring access: capture, shift 64 bits through, optional update
+  task automatic ring_access(input logic [63:0] value, input bit update, output logic [63:0] captured);
+    @(posedge ring_clk);
+    #(2.0);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    @(posedge ring_clk);
+    #(1.0);
+    captured[0] = ring_out;
+    #(1.0);
+    ring_shift = 1'b1;
+    ring_in = value[0];
+    for (int bit_index = 1; bit_index <= 64; bit_index++) begin
+      @(posedge ring_clk);
+      #(1.0);
+      if (bit_index < 64) captured[bit_index] = ring_out;
+      #(1.0);
+      if (bit_index < 64) ring_in = value[bit_index];
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    if (update) begin
+      ring_update = 1'b1;
+      @(posedge ring_clk);
+      #(2.0);
+      ring_update = 1'b0;
+    end
+  endtask
+
+  task automatic ring_read(output logic [15:0] config_value, output logic [47:0] status);
+    logic [63:0] captured;
+    ring_access('0, 1'b0, captured);
+    config_value = captured[15:0];
+    status = captured[63:16];
+  endtask
+
+  task automatic ring_write(input logic [15:0] config_value);
+    logic [63:0] captured;
+    ring_access({48'b0, config_value}, 1'b1, captured);
+  endtask
+
+  function automatic logic [15:0] config_of(input bit link_enable, input int run_length);
+    return {11'b0, 4'(run_length), link_enable};
+  endfunction
+
+  // a short checked exchange on both modules
+  task automatic probe_traffic(input string what);
+    logic [29:0] addr;
+    for (int module_index = 0; module_index < 2; module_index++) begin
+      addr = fresh_line(module_index);
+      l2.push_write(addr, random_line(), l2.random_mask(), 0);
+      l2.push_read(addr, random_word() % 2, 0);
+      l2.push_read(fresh_line(module_index), random_word() % 2, 0);
+    end
+    wait_quiet(2000.0, what);
+  endtask
+
+  task automatic traffic_on(input int percent);
+    l2.read_gen = GEN_RANDOM;
+    l2.write_gen = GEN_RANDOM;
+    l2.read_percent = percent;
+    l2.write_percent = percent;
+    l2.history_percent = 30;
+  endtask
+
+  function automatic real gbyte_per_s(input longint flits, input realtime first, input realtime last);
+    if (first < 0.0 || last <= first) return 0.0;
+    return real'(flits) * 32.0 / (last - first);
+  endfunction
+
+  // steady-state rates of both modules, from header to header
+  task automatic measure(input real length, input string prefix);
+    realtime open_at;
+    real tx_rate;
+    real rx_rate;
+    open_at = $realtime;
+    far0.open_window(open_at, open_at + length);
+    far1.open_window(open_at, open_at + length);
+    #(length + 10.0);
+    if (far0.tx_last < 0.0 || far1.tx_last < 0.0 || far0.rx_last < 0.0 || far1.rx_last < 0.0)
+      fail($sformatf("%s: a module sent no header to close its window", prefix));
+    tx_rate = gbyte_per_s(far0.tx_flits, far0.tx_first, far0.tx_last) +
+              gbyte_per_s(far1.tx_flits, far1.tx_first, far1.tx_last);
+    rx_rate = gbyte_per_s(far0.rx_flits, far0.rx_first, far0.rx_last) +
+              gbyte_per_s(far1.rx_flits, far1.rx_first, far1.rx_last);
+    $display("%s: window %0.1f to %0.1f ns, tx %0d and %0d data flits, rx %0d and %0d data flits", test,
+             open_at, open_at + length, far0.tx_flits, far1.tx_flits, far0.rx_flits, far1.rx_flits);
+    $display("FIGURE %stx_gbyte_per_s %0.3f", prefix, tx_rate);
+    $display("FIGURE %srx_gbyte_per_s %0.3f", prefix, rx_rate);
+  endtask
+
+  // workload: both modules saturated both ways
+  task automatic run_workload();
+    watchdog_ns = 8000.0;
+    far0.latency_min = 20.0;
+    far0.latency_max = 100.0;
+    far1.latency_min = 20.0;
+    far1.latency_max = 100.0;
+    bring_up();
+    progress = 1'b1;
+    l2.read_gen = GEN_WORKLOAD;
+    l2.write_gen = GEN_WORKLOAD;
+    l2.history_percent = 10;
+    #(700.0);
+    measure(2000.0, "");
+    finish_run();
+  endtask
+
+  // random addresses, then a small pool of lines at random rates
+  task automatic run_random();
+    watchdog_ns = 8000.0;
+    far0.pick = PICK_RANDOM;
+    far1.pick = PICK_RANDOM;
+    bring_up();
+    progress = 1'b1;
+    l2.read_gen = GEN_RANDOM;
+    l2.write_gen = GEN_RANDOM;
+    l2.history_percent = 20;
+    #(600.0);
+    measure(1200.0, "random_");
+
+    $display("random: small pool of lines");
+    for (int index = 0; index < 12; index++) l2.pool[index] = fresh_line(index % 2);
+    l2.pool_size = 12;
+    l2.read_gen = GEN_POOL;
+    l2.write_gen = GEN_POOL;
+    l2.full_mask_percent = 20;
+    l2.credit_mode = CREDIT_RANDOM;
+    far0.latency_min = 3.0;
+    far0.latency_max = 60.0;
+    far1.latency_min = 3.0;
+    far1.latency_max = 60.0;
+    for (int phase = 0; phase < 6; phase++) begin
+      l2.read_percent = random_range(20, 100);
+      l2.write_percent = random_range(20, 100);
+      #(200.0);
+    end
+    finish_run();
+  endtask
+
+  // latency: single fills at random rx phases
+  task automatic run_latency();
+    int worst;
+    int best;
+    int count;
+    int cycles;
+    logic [29:0] addr;
+    realtime sampled;
+    realtime launch;
+    bit module_index;
+    watchdog_ns = 12000.0;
+    far0.latency_min = 3.0;
+    far0.latency_max = 40.0;
+    far1.latency_min = 3.0;
+    far1.latency_max = 40.0;
+    bring_up();
+    worst = 0;
+    best = 1000;
+    for (int fill = 0; fill < 80; fill++) begin
+      module_index = fill % 2;
+      addr = fresh_line(module_index);
+      if (fill % 5 == 0) l2.push_write(addr, random_line(), '1, 0);
+      l2.push_read(addr, random_word() % 2, 0);
+
+      // find the launch edge of the first beat
+      forever begin
+        @(posedge core_clk);
+        #(SAMPLE_DELAY);
+        if (ret_valid === 1'b1 && ret_last === 1'b0) break;
+      end
+      launch = core_edges[core_edges.size() - 1];
+      if (module_index == 0) sampled = far0.fill_sample[addr];
+      else sampled = far1.fill_sample[addr];
+      count = 0;
+      foreach (core_edges[index]) if (core_edges[index] > sampled && core_edges[index] <= launch) count++;
+      cycles = count;
+      if (cycles > worst) worst = cycles;
+      if (cycles < best) best = cycles;
+      wait_quiet(500.0, "latency");
+      #(random_real(0.0, 7.0));
+      if (fill % 20 == 19) $display("latency: %0d fills, %0d to %0d core cycles", fill + 1, best, worst);
+    end
+    $display("latency: fill header sampled to first beat, %0d to %0d core cycles", best, worst);
+    $display("FIGURE fill_latency_cycles %0d", worst);
+    finish_run();
+  endtask
+
+  // order: merges and same-line order
+  task automatic order_pair_cases();
+    logic [29:0] addr;
+    longint start;
+    int prefix;
+    for (int trial = 0; trial < 28; trial++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        addr = fresh_line(random_word() % 2);
+        start = l2.cycle + 6;
+        prefix = trial % 4;
+        if (prefix == 1) l2.push_write(addr, random_line(), l2.random_mask(), start - random_range(1, 6));
+        if (prefix == 2) l2.push_read(addr, random_word() % 2, start - random_range(1, 6));
+        if (prefix == 3) begin
+          l2.push_write(addr, random_line(), l2.random_mask(), start - random_range(4, 6));
+          l2.push_read(addr, random_word() % 2, start - random_range(1, 3));
+        end
+        l2.push_write(addr, random_line(), l2.random_mask(), start + (offset > 0 ? offset : 0));
+        l2.push_read(addr, random_word() % 2, start + (offset < 0 ? -offset : 0));
+        l2.push_read(addr, random_word() % 2, start + 12);
+        if (trial % 7 == 0) wait_quiet(1500.0, "same-line pair");
+        else wait_core(random_range(2, 20));
+      end
+    end
+    wait_quiet(1500.0, "same-line pairs");
+    $display("order: same-line read and write pairs done");
+  endtask
+
+  task automatic order_handover_cases();
+    logic [29:0] addr;
+    longint start;
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      for (int offset = 1; offset <= 30; offset++) begin
+        addr = fresh_line(offset % 2);
+        start = l2.cycle + 4;
+        l2.push_write(addr, random_line(), l2.random_mask(), start);
+        l2.push_write(addr, random_line(), l2.random_mask(), start + offset);
+        if (sweep == 2) l2.push_write(addr, random_line(), l2.random_mask(), start + offset + 1);
+        l2.push_read(addr, random_word() % 2, start + offset + 3 + random_range(0, 30));
+        wait_core(random_range(1, 4));
+        if (offset % 10 == 0) wait_quiet(1500.0, "hand-over");
+      end
+    end
+    wait_quiet(1500.0, "hand-over");
+    $display("order: writes around the hand-over done");
+  endtask
+
+  task automatic order_return_cases();
+    logic [29:0] addr;
+    longint start;
+    longint accepted;
+    int return_cycles;
+    far0.latency_min = 30.0;
+    far0.latency_max = 30.0;
+    far1.latency_min = 30.0;
+    far1.latency_max = 30.0;
+
+    // measure a quiet miss
+    addr = fresh_line(0);
+    l2.push_read(addr, 1'b0, 0);
+    while (!(l2.reads_sent > 0 && l2.read_queue.size() == 0 && !rd_valid)) @(posedge core_clk);
+    accepted = l2.read_accept_cycle;
+    wait_quiet(500.0, "return calibration");
+    return_cycles = int'(scoreboard.first_beat_cycle - accepted);
+    $display("order: a quiet miss returns %0d cycles after acceptance", return_cycles);
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int offset = -8; offset <= 8; offset++) begin
+        addr = fresh_line((offset + sweep) % 2 != 0);
+        start = l2.cycle + 4;
+        l2.push_read(addr, random_word() % 2, start);
+        if (sweep == 1) l2.push_write(addr, random_line(), l2.random_mask(), start + return_cycles + offset - 1);
+        l2.push_read(addr, random_word() % 2, start + return_cycles + offset);
+        l2.push_read(fresh_line(random_word() % 2), random_word() % 2, start + return_cycles + offset);
+        wait_quiet(800.0, "read around a return");
+      end
+    end
+    far0.latency_min = 20.0;
+    far0.latency_max = 100.0;
+    far1.latency_min = 20.0;
+    far1.latency_max = 100.0;
+    $display("order: reads around a miss's return done");
+  endtask
+
+  task automatic order_hot_line_cases();
+    int writes_before;
+    longint returned_before;
+    longint accepted_before;
+    logic [29:0] hot;
+    for (int phase = 0; phase < 2; phase++) begin
+      hot = fresh_line(phase);
+      far0.watch_addr = hot;
+      far1.watch_addr = hot;
+      l2.hot_addr = hot;
+      l2.hot_percent = phase == 0 ? 100 : 80;
+      l2.write_gen = GEN_RANDOM;
+      l2.write_percent = 100;
+      l2.read_gen = GEN_RANDOM;
+      l2.read_percent = 60;
+      l2.history_percent = 25;
+      writes_before = phase == 0 ? far0.watch_writes : far1.watch_writes;
+      returned_before = scoreboard.lines_returned;
+      accepted_before = scoreboard.writes_accepted;
+      #(600.0);
+      stop_traffic();
+      if ((phase == 0 ? far0.watch_writes : far1.watch_writes) - writes_before < 40)
+        fail($sformatf("hot line %h: only %0d of its lines reached the far end in 600 ns", hot,
+                       (phase == 0 ? far0.watch_writes : far1.watch_writes) - writes_before));
+      if (scoreboard.lines_returned - returned_before < 100)
+        fail($sformatf("hot line %h: reads stalled, %0d returned in 600 ns", hot,
+                       scoreboard.lines_returned - returned_before));
+      $display("order: hot line %h written %0d times, %0d lines sent, %0d reads returned", hot,
+               scoreboard.writes_accepted - accepted_before,
+               (phase == 0 ? far0.watch_writes : far1.watch_writes) - writes_before,
+               scoreboard.lines_returned - returned_before);
+      l2.push_read(hot, 1'b0, 0);
+      wait_quiet(2500.0, "hot line");
+    end
+  endtask
+
+  task automatic order_defer_cases();
+    logic [29:0] addr;
+    int received;
+    for (int trial = 0; trial < 8; trial++) begin
+      far0.hold_fills = 1'b1;
+      far1.hold_fills = 1'b1;
+      far0.pick = trial < 4 ? PICK_NEWEST : PICK_RANDOM;
+      far1.pick = trial < 4 ? PICK_NEWEST : PICK_RANDOM;
+      received = far0.reads_received + far1.reads_received;
+      addr = fresh_line(trial % 2);
+      for (int miss = 0; miss < 3 + trial % 3; miss++) begin
+        l2.push_read(addr, random_word() % 2, 0);
+        if (trial % 2 == 0) l2.push_write(addr, random_line(), l2.random_mask(), 0);
+        l2.push_read(fresh_line(random_word() % 2), random_word() % 2, 0);
+        wait_core(random_range(0, 3));
+      end
+      while (!(l2.idle())) @(posedge core_clk);
+      wait_core(200);
+      if (far0.reads_received + far1.reads_received - received < 6)
+        fail("defer: the far end did not receive the misses");
+      far0.hold_fills = 1'b0;
+      far1.hold_fills = 1'b0;
+      wait_quiet(1500.0, "defer");
+    end
+    far0.pick = PICK_READY;
+    far1.pick = PICK_READY;
+    $display("order: same-line misses filled out of order done");
+  endtask
+
+  // no write credit: the write and the read waiting for it wait, other reads go
+  task automatic order_credit_cases();
+    logic [29:0] addr;
+    longint returned_before;
+    for (int trial = 0; trial < 4; trial++) begin
+      far0.slow_drain = 1'b1;
+      far0.drain_min = 1.0e6;
+      far0.drain_max = 1.0e6;
+      for (int index = 0; index < 24; index++) l2.push_write(fresh_line(0), random_line(), '1, 0);
+      addr = fresh_line(0);
+      l2.push_write(addr, random_line(), l2.random_mask(), 0);
+      while (!(l2.idle())) @(posedge core_clk);
+      wait_core(trial * 3);
+      l2.push_read(addr, random_word() % 2, 0);
+      returned_before = scoreboard.lines_returned;
+      for (int index = 0; index < 8; index++) l2.push_read(fresh_line(index % 2), random_word() % 2, 0);
+      #(400.0);
+      if (scoreboard.lines_returned - returned_before != 8)
+        fail($sformatf("no write credit: %0d lines returned, expected the 8 reads of other lines",
+                       scoreboard.lines_returned - returned_before));
+      foreach (far0.drain_times[index]) far0.drain_times[index] = $realtime;
+      far0.slow_drain = 1'b0;
+      wait_quiet(2000.0, "no write credit");
+    end
+    $display("order: reads with no write credit done");
+  endtask
+
+  task automatic run_order();
+    watchdog_ns = 30000.0;
+    bring_up();
+    order_pair_cases();
+    order_handover_cases();
+    order_return_cases();
+    order_defer_cases();
+    order_credit_cases();
+    order_hot_line_cases();
+    finish_run();
+  endtask
+
+  // resets alone in mid-traffic, first access after each
+  task automatic reset_alone(input int which, input real length);
+    logic [29:0] addr;
+    longint first_ready;
+    int init_before;
+    traffic_on(70);
+    #(random_real(150.0, 300.0));
+
+    // keep a read and a write waiting across the reset
+    stop_traffic();
+    init_before = far0.init_events + far1.init_events;
+    first_ready = -1;
+    fork
+      pulse_reset(which, length);
+      begin
+        #(length * 0.5);
+        addr = fresh_line(random_word() % 2);
+        l2.push_write(addr, random_line(), l2.random_mask(), 0);
+        l2.push_read(addr, random_word() % 2, 0);
+
+        // the waiting requests go in the first ready cycle
+        if (which != RING) begin
+          forever begin
+            @(posedge core_clk);
+            #(SAMPLE_DELAY);
+            if (rd_ready === 1'b1 || wr_ready === 1'b1) break;
+          end
+          first_ready = l2.cycle;
+        end
+      end
+    join
+    if (which == RING) begin
+      ring_write_first(config_of(1'b1, 6));
+      if (far0.init_events + far1.init_events != init_before) fail("ring reset took the link down");
+      expect_config(config_of(1'b1, 6), "write at the first ring edge after ring reset");
+      wait_quiet(2000.0, "ring reset");
+      return;
+    end
+    wait_core(2);
+    if (l2.read_accept_cycle != first_ready + 1 || l2.write_accept_cycle != first_ready + 1)
+      fail($sformatf("after the %s reset the first ready cycle (%0d) carried no access (read %0d, write %0d)",
+                     reset_name(which), first_ready + 1, l2.read_accept_cycle, l2.write_accept_cycle));
+    traffic_on(70);
+    #(random_real(100.0, 200.0));
+    stop_traffic();
+    wait_quiet(3000.0, $sformatf("after the %s reset", reset_name(which)));
+  endtask
+
+  // the largest burst of misses to module 0 that the intake takes with fills held
+  task automatic miss_capacity(output int accepted);
+    longint count_before;
+    far0.hold_fills = 1'b1;
+    count_before = scoreboard.reads_accepted;
+    for (int index = 0; index < 100; index++) l2.push_read(fresh_line(0), random_word() % 2, 0);
+    #(400.0);
+    accepted = int'(scoreboard.reads_accepted - count_before);
+    l2.read_queue.delete();
+    far0.hold_fills = 1'b0;
+    wait_quiet(3000.0, "miss capacity");
+  endtask
+
+  // the largest burst of writes to module 0 with the far end holding its credits
+  task automatic write_capacity(output int accepted);
+    longint count_before;
+    far0.slow_drain = 1'b1;
+    far0.drain_min = 1.0e6;
+    far0.drain_max = 1.0e6;
+    count_before = scoreboard.writes_accepted;
+    for (int index = 0; index < 140; index++) l2.push_write(fresh_line(0), random_line(), '1, 0);
+    #(500.0);
+    accepted = int'(scoreboard.writes_accepted - count_before);
+    l2.write_queue.delete();
+    foreach (far0.drain_times[index]) far0.drain_times[index] = $realtime;
+    far0.slow_drain = 1'b0;
+    wait_quiet(3000.0, "write capacity");
+  endtask
+
+  task automatic run_resets();
+    int kinds [5];
+    int miss_base;
+    int miss_after;
+    int write_base;
+    int write_after;
+    watchdog_ns = 30000.0;
+    bring_up();
+    progress = 1'b1;
+    kinds = '{CORE, TX, RX0, RX1, RING};
+    miss_capacity(miss_base);
+    write_capacity(write_base);
+    $display("resets: module 0 takes %0d misses and %0d writes with the far end stalled", miss_base, write_base);
+
+    for (int round = 0; round < 2; round++) begin
+      foreach (kinds[index]) begin
+        reset_alone(kinds[index], kinds[index] == RING ? random_real(RING_RESET_MIN, 120.0) : random_real(RESET_MIN, 60.0));
+        $display("resets: %s reset alone in mid-traffic done", reset_name(kinds[index]));
+        probe_traffic("after a reset");
+      end
+    end
+
+    // resets together in mid-traffic
+    for (int index = 0; index < 4; index++) begin
+      reset_alone(index == 0 ? (CORE | TX) : index == 1 ? (RX0 | RX1) : index == 2 ? (TX | RX0 | RING) :
+                  (CORE | LINK_RESETS), random_real(RESET_MIN, 60.0));
+      $display("resets: %s resets together done", reset_name(index == 0 ? (CORE | TX) : index == 1 ? (RX0 | RX1) :
+               index == 2 ? (TX | RX0 | RING) : (CORE | LINK_RESETS)));
+      probe_traffic("after resets together");
+    end
+
+    // repeated link resets, then full rate with no entry lost
+    traffic_on(90);
+    for (int index = 0; index < 8; index++) begin
+      #(random_real(60.0, 250.0));
+      pulse_reset(1 << random_range(1, 3), random_real(RESET_MIN, 40.0));
+    end
+    stop_traffic();
+    wait_ready(3000.0, "after repeated link resets");
+    wait_quiet(3000.0, "after repeated link resets");
+    miss_capacity(miss_after);
+    write_capacity(write_after);
+    $display("resets: after 8 link resets module 0 takes %0d misses and %0d writes", miss_after, write_after);
+    if (miss_after != miss_base || write_after != write_base)
+      fail($sformatf("entries lost over link resets: %0d misses and %0d writes, %0d and %0d before",
+                     miss_after, write_after, miss_base, write_base));
+    l2.read_gen = GEN_WORKLOAD;
+    l2.write_gen = GEN_WORKLOAD;
+    #(500.0);
+    measure(600.0, "after_resets_");
+    finish_run();
+  endtask
+
+  // resets in each flit of a line, and in each rx cycle of a fill
+  task automatic reset_in_fill(input int which, input bit module_index, input real offset, input int hold_reads);
+    logic [29:0] addr;
+    int received;
+    realtime release_at;
+
+    // hold the fill at the far end, then release it at a known time
+    addr = fresh_line(module_index);
+    received = module_index ? far1.reads_received : far0.reads_received;
+    if (module_index) far1.hold_fills = 1'b1;
+    else far0.hold_fills = 1'b1;
+    l2.push_read(addr, random_word() % 2, 0);
+    while ((module_index ? far1.reads_received : far0.reads_received) == received) @(posedge core_clk);
+    release_at = $realtime + 30.0;
+    if (module_index) far1.release_fills_at(release_at);
+    else far0.release_fills_at(release_at);
+    #(release_at + offset - $realtime);
+    pulse_reset(which, random_real(RESET_MIN, 30.0));
+    wait_ready(3000.0, "reset in a fill");
+    wait_quiet(3000.0, "reset in a fill");
+
+    // new misses may take the reset indices; nothing returns before its fill
+    far0.hold_fills = 1'b1;
+    far1.hold_fills = 1'b1;
+    for (int index = 0; index < hold_reads; index++) begin
+      l2.push_read(index % 3 == 0 ? addr : fresh_line(index % 2), random_word() % 2, 0);
+    end
+    while (!(l2.idle())) @(posedge core_clk);
+    #(100.0);
+    if (scoreboard.outstanding() != hold_reads)
+      fail($sformatf("%0d of %0d new misses returned before the far end sent any fill",
+                     hold_reads - scoreboard.outstanding(), hold_reads));
+    far0.hold_fills = 1'b0;
+    far1.hold_fills = 1'b0;
+    wait_quiet(2000.0, "misses after a reset in a fill");
+  endtask
+
+  task automatic reset_in_write(input int which, input bit module_index, input real offset,
+                                input logic [511:0] data);
+    logic [29:0] addr;
+    int headers;
+    realtime header_time;
+    addr = fresh_line(module_index);
+    headers = module_index ? far1.write_headers : far0.write_headers;
+    l2.push_write(addr, data, '1, 0);
+    while (!((module_index ? far1.write_headers : far0.write_headers) != headers)) @(posedge core_clk);
+    header_time = module_index ? far1.write_header_time : far0.write_header_time;
+    if (header_time + offset > $realtime) #(header_time + offset - $realtime);
+    pulse_reset(which, random_real(RESET_MIN, 30.0));
+    wait_ready(3000.0, "reset in a write");
+    l2.push_read(addr, random_word() % 2, 0);
+    wait_quiet(2000.0, "reset in a write");
+  endtask
+
+  task automatic run_reset_flits();
+    logic [511:0] patterns [4];
+    logic [29:0] addr;
+    int which;
+    watchdog_ns = 40000.0;
+    far0.latency_min = 5.0;
+    far0.latency_max = 5.0;
+    far1.latency_min = 5.0;
+    far1.latency_max = 5.0;
+    bring_up();
+    patterns[0] = {INIT_CODE, INIT_CODE};
+    patterns[1] = {INIT_ACK_CODE, INIT_ACK_CODE};
+    patterns[2] = {random_line() >> 256, INIT_CODE};
+    patterns[3] = {INIT_ACK_CODE, random_line() >> 256};
+
+    // fills whose data equals the link codes, without resets
+    for (int index = 0; index < 8; index++) begin
+      addr = fresh_line(index % 2);
+      l2.push_write(addr, patterns[index % 4], '1, 0);
+      l2.push_read(addr, random_word() % 2, 0);
+      l2.push_read(addr, random_word() % 2, 0);
+    end
+    wait_quiet(2000.0, "link codes as data");
+    $display("reset_flits: lines equal to INIT and INIT_ACK returned");
+
+    // tx resets in each flit of a write whose data equals the link codes
+    for (int offset = -4; offset <= 5; offset++) begin
+      reset_in_write(TX, offset % 2 != 0, offset + random_real(0.0, 0.9), patterns[(offset + 4) % 4]);
+      reset_in_write(offset % 2 == 0 ? RX0 : RX1, offset % 2 == 0, offset + random_real(0.0, 0.9),
+                     patterns[(offset + 5) % 4]);
+    end
+    $display("reset_flits: resets in each flit of a write done");
+
+    // Link and core resets in each rx cycle of a fill. The far end cancels at its third INIT, about 6 ns
+    // after a tx reset and 13 ns after the other module's rx reset, so the sweep starts well before the header.
+    for (int offset = -16; offset <= 4; offset++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        which = kind == 0 ? RX0 : kind == 1 ? RX1 : kind == 2 ? TX : CORE;
+        reset_in_fill(which, (offset + kind) % 2 != 0, offset + random_real(0.0, 0.95), 8);
+      end
+    end
+    $display("reset_flits: resets in each rx cycle of a fill done, %0d fills cut by INIT", far0.fills_cut + far1.fills_cut);
+
+    // the same under saturated traffic, where a fill is in flight in every rx cycle
+    for (int index = 0; index < 24; index++) begin
+      l2.read_gen = GEN_WORKLOAD;
+      l2.write_gen = GEN_WORKLOAD;
+      #(random_real(60.0, 160.0));
+      which = index % 4 == 0 ? RX0 : index % 4 == 1 ? RX1 : index % 4 == 2 ? TX : CORE;
+      pulse_reset(which, random_real(RESET_MIN, 30.0));
+      wait_ready(3000.0, "reset under load");
+    end
+    stop_traffic();
+    wait_quiet(4000.0, "resets under load");
+    $display("reset_flits: resets under load done, %0d fills cut by INIT", far0.fills_cut + far1.fills_cut);
+
+    // fills whose data equals INIT_ACK cut by an rx reset
+    for (int offset = -1; offset <= 4; offset++) begin
+      addr = fresh_line(offset % 2 != 0);
+      l2.push_write(addr, patterns[1], '1, 0);
+      l2.push_read(addr, 1'b0, 0);
+      wait_quiet(1000.0, "INIT_ACK line");
+      reset_in_fill(offset % 2 != 0 ? RX1 : RX0, offset % 2 != 0, offset + random_real(0.0, 0.95), 6);
+    end
+    $display("reset_flits: rx resets in fills of INIT_ACK data done");
+    finish_run();
+  endtask
+
+  // reset lengths: minimum lengths from a random start
+  task automatic run_reset_lengths();
+    int combos [7];
+    logic [29:0] addr;
+    int received;
+    realtime release_at;
+    watchdog_ns = 30000.0;
+
+    // random inputs before and during the first reset
+    l2.junk = 1'b1;
+    far0.junk = 1'b1;
+    far1.junk = 1'b1;
+    fork
+      begin
+        repeat (6) begin
+          @(posedge ring_clk);
+          #(2.0);
+          ring_in = random_word() % 2;
+          ring_shift = random_word() % 2;
+          ring_update = random_word() % 2;
+        end
+        ring_in = 1'b0;
+        ring_shift = 1'b0;
+        ring_update = 1'b0;
+      end
+    join_none
+    #(random_real(30.0, 60.0));
+    set_resets(CORE | LINK_RESETS | RING, 1'b0);
+    #(RESET_MIN - 4.0);
+    l2.junk = 1'b0;
+    #(4.0);
+    set_resets(CORE | LINK_RESETS, 1'b1);
+    #(RING_RESET_MIN - RESET_MIN);
+    ring_rst_n = 1'b1;
+    wait_ready(3000.0, "first minimum-length reset");
+    $display("reset_lengths: up after minimum-length resets from a random start");
+    probe_traffic("after the first reset");
+
+    // each alone and together, at minimum length in mid-traffic
+    combos = '{CORE, TX, RX0, RX1, RING, CORE | LINK_RESETS | RING, TX | RX1};
+    foreach (combos[index]) begin
+      traffic_on(80);
+      #(random_real(100.0, 200.0));
+      pulse_reset(combos[index], (combos[index] & ~RING) != 0 ? RESET_MIN : RING_RESET_MIN);
+      if ((combos[index] & ~RING) != 0) wait_ready(3000.0, "minimum-length reset");
+      #(random_real(50.0, 100.0));
+      stop_traffic();
+      wait_quiet(3000.0, "minimum-length reset");
+      probe_traffic("after a minimum-length reset");
+      $display("reset_lengths: %s at minimum length done", reset_name(combos[index]));
+    end
+
+    // core to tx hand-over: a write in flight when the reset comes
+    for (int offset = 0; offset <= 14; offset++) begin
+      addr = fresh_line(offset % 2);
+      l2.push_write(addr, random_line(), '1, 0);
+      l2.push_read(fresh_line(offset % 2), 1'b0, 0);
+      while (!(l2.write_accept_cycle >= 0 && l2.write_queue.size() == 0 && !wr_valid)) @(posedge core_clk);
+      wait_core(offset);
+      pulse_reset(offset % 3 == 0 ? CORE : offset % 3 == 1 ? TX : (offset % 2 ? RX1 : RX0), RESET_MIN);
+      wait_ready(3000.0, "reset in a hand-over");
+      l2.push_read(addr, 1'b1, 0);
+      wait_quiet(2000.0, "reset in a hand-over");
+    end
+    $display("reset_lengths: resets in each cycle of a hand-over done");
+
+    // rx to core fill event and credit return, from a fill released at a known time
+    for (int offset = -12; offset <= 6; offset++) begin
+      addr = fresh_line(offset % 2 != 0);
+      received = (offset % 2 != 0) ? far1.reads_received : far0.reads_received;
+      if (offset % 2 != 0) far1.hold_fills = 1'b1;
+      else far0.hold_fills = 1'b1;
+      l2.push_write(fresh_line(offset % 2 != 0), random_line(), '1, 0);
+      l2.push_read(addr, 1'b0, 0);
+      while (((offset % 2 != 0) ? far1.reads_received : far0.reads_received) == received) @(posedge core_clk);
+      release_at = $realtime + 30.0;
+      if (offset % 2 != 0) far1.release_fills_at(release_at);
+      else far0.release_fills_at(release_at);
+      #(release_at + offset + random_real(0.0, 0.9) - $realtime);
+      pulse_reset(offset % 4 == 0 ? CORE : offset % 3 == 0 ? TX : (offset % 2 != 0 ? RX1 : RX0), RESET_MIN);
+      wait_ready(3000.0, "reset in a fill event");
+      wait_quiet(2000.0, "reset in a fill event");
+      probe_traffic("after a reset in a fill event");
+    end
+    $display("reset_lengths: resets in each cycle of a fill event done");
+    finish_run();
+  endtask
+
+  // credits: return credits held and trickled, write credits drained slowly
+  task automatic run_credits();
+    longint beats_before;
+    longint returned_before;
+    watchdog_ns = 30000.0;
+    scoreboard.max_read_age = 6000.0;
+    bring_up();
+    progress = 1'b1;
+
+    // hold every credit: exactly 8 beats arrive
+    l2.credit_mode = CREDIT_HOLD;
+    beats_before = l2.beats;
+    for (int index = 0; index < 12; index++) l2.push_read(fresh_line(index % 2), random_word() % 2, 0);
+    #(600.0);
+    if (l2.beats - beats_before != RET_CREDITS)
+      fail($sformatf("%0d beats returned with credits held, expected %0d", l2.beats - beats_before, RET_CREDITS));
+    l2.credit_mode = CREDIT_TRICKLE;
+    l2.trickle_gap = 13;
+    wait_quiet(3000.0, "trickled credits");
+    $display("credits: 8 beats with credits held, the rest trickled");
+
+    // trickle under traffic
+    traffic_on(60);
+    for (int phase = 0; phase < 4; phase++) begin
+      l2.credit_mode = phase % 2 ? CREDIT_RANDOM : CREDIT_TRICKLE;
+      l2.trickle_gap = random_range(2, 9);
+      #(250.0);
+    end
+    stop_traffic();
+    l2.credit_mode = CREDIT_AT_ONCE;
+    wait_quiet(4000.0, "credits under traffic");
+
+    // core reset while the L2 holds beats: both sides restart at 8
+    for (int round = 0; round < 2; round++) begin
+      l2.credit_mode = CREDIT_HOLD;
+      for (int index = 0; index < 10; index++) l2.push_read(fresh_line(index % 2), random_word() % 2, 0);
+      #(400.0);
+      pulse_reset(CORE, random_real(RESET_MIN, 40.0));
+      wait_ready(3000.0, "core reset with credits held");
+      beats_before = l2.beats;
+      for (int index = 0; index < 10; index++) l2.push_read(fresh_line(index % 2), random_word() % 2, 0);
+      #(600.0);
+      if (l2.beats - beats_before != RET_CREDITS)
+        fail($sformatf("after a core reset %0d beats returned with credits held, expected %0d",
+                       l2.beats - beats_before, RET_CREDITS));
+      l2.credit_mode = CREDIT_AT_ONCE;
+      wait_quiet(3000.0, "after a core reset with credits held");
+    end
+    $display("credits: 8 return credits after each core reset");
+
+    // write credits: slow far-end drain while reads keep going
+    for (int round = 0; round < 2; round++) begin
+      far0.slow_drain = 1'b1;
+      far1.slow_drain = 1'b1;
+      far0.drain_min = 40.0;
+      far0.drain_max = 160.0;
+      far1.drain_min = 40.0;
+      far1.drain_max = 160.0;
+      l2.write_gen = GEN_WORKLOAD;
+      l2.write_percent = 100;
+      l2.read_gen = GEN_RANDOM;
+      l2.read_percent = 40;
+      returned_before = scoreboard.lines_returned;
+      #(700.0);
+      if (scoreboard.lines_returned - returned_before < 150)
+        fail($sformatf("reads stalled behind slow writes: %0d returned in 700 ns",
+                       scoreboard.lines_returned - returned_before));
+      if (round == 0) begin
+        pulse_reset(TX, random_real(RESET_MIN, 40.0));
+        wait_ready(3000.0, "link reset during slow drain");
+        #(400.0);
+      end
+      stop_traffic();
+      far0.slow_drain = 1'b0;
+      far1.slow_drain = 1'b0;
+      foreach (far0.drain_times[index]) far0.drain_times[index] = $realtime;
+      foreach (far1.drain_times[index]) far1.drain_times[index] = $realtime;
+      wait_quiet(4000.0, "slow drain");
+      $display("credits: slow write drain round %0d, %0d and %0d write credits returned", round,
+               far0.credits_sent, far1.credits_sent);
+    end
+    finish_run();
+  endtask
+
+  // configuration ring
+  // write starting at the fifth ring edge after ring_rst_n rises
+  task automatic ring_write_first(input logic [15:0] config_value);
+    repeat (4) @(posedge ring_clk);
+    #(2.0);
+    ring_shift = 1'b1;
+    ring_in = config_value[0];
+    for (int bit_index = 1; bit_index <= 64; bit_index++) begin
+      @(posedge ring_clk);
+      #(2.0);
+      ring_in = bit_index < 16 ? config_value[bit_index] : 1'b0;
+    end
+    ring_shift = 1'b0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #(2.0);
+    ring_update = 1'b0;
+  endtask
+
+  task automatic expect_config(input logic [15:0] expected, input string what);
+    logic [15:0] config_value;
+    logic [47:0] status;
+    ring_read(config_value, status);
+    if (config_value !== expected)
+      fail($sformatf("%s: configuration reads %h, expected %h", what, config_value, expected));
+  endtask
+
+  task automatic run_ring();
+    logic [15:0] config_value;
+    logic [47:0] status;
+    logic [29:0] addr;
+    int init_before;
+    int run_length;
+    realtime link_start;
+    watchdog_ns = 80000.0;
+    bring_up();
+
+    // defaults and cleared status after a ring reset
+    pulse_reset(RING, RING_RESET_MIN);
+    repeat (5) @(posedge ring_clk);
+    ring_read(config_value, status);
+    $display("ring: configuration %h, status %h", config_value, status);
+    if (config_value !== config_of(1'b1, 4)) fail($sformatf("ring: default configuration reads %h", config_value));
+    if (status[39:0] !== '0 || status[47:42] !== '0) fail($sformatf("ring: status not cleared: %h", status));
+    if (status[41:40] !== 2'b11) fail($sformatf("ring: module up reads %b with the link up", status[41:40]));
+
+    // reserved bits read zero
+    ring_write(16'hFFE0 | config_of(1'b1, 9));
+    expect_config(config_of(1'b1, 9), "reserved bits");
+
+    // quiet link resets: one link-down event each, nothing discarded, the new INIT run length
+    for (int round = 1; round <= 4; round++) begin
+      probe_traffic("ring");
+      #(random_real(0.0, 60.0));
+      pulse_reset(round % 2 ? TX : RX1, RESET_MIN);
+      wait_ready(3000.0, "ring link reset");
+      #(200.0);
+      ring_read(config_value, status);
+      $display("ring: after quiet link reset %0d status %h, INIT runs %0d and %0d", round, status,
+               far0.last_init_run, far1.last_init_run);
+      if (status[39:32] !== 8'(round))
+        fail($sformatf("ring: %0d link-down events counted for %0d link resets", status[39:32], round));
+      if (status[15:0] !== '0) fail($sformatf("ring: %0d lines discarded with no writes pending", status[15:0]));
+      if (far0.last_init_run < 9 || far1.last_init_run < 9)
+        fail($sformatf("ring: INIT runs of %0d and %0d flits, configured 9", far0.last_init_run, far1.last_init_run));
+    end
+
+    // a fill for an index that awaits none is dropped and counted
+    wait_quiet(1000.0, "ring");
+    far0.inject_fill(6'd5, fresh_line(0));
+    #(200.0);
+    ring_read(config_value, status);
+    if (status[31:16] !== 16'd1) fail($sformatf("ring: %0d dropped fills counted for one", status[31:16]));
+
+    // writes held at the far end are discarded by a link reset and counted
+    far0.slow_drain = 1'b1;
+    far0.drain_min = 1.0e6;
+    far0.drain_max = 1.0e6;
+    for (int index = 0; index < 40; index++) l2.push_write(fresh_line(0), random_line(), l2.random_mask(), 0);
+    while (!(l2.idle())) @(posedge core_clk);
+    #(200.0);
+    pulse_reset(RX0, RESET_MIN);
+    far0.slow_drain = 1'b0;
+    wait_ready(3000.0, "discard");
+    wait_quiet(2000.0, "discard");
+    #(200.0);
+    ring_read(config_value, status);
+    $display("ring: %0d write-combine lines discarded", status[15:0]);
+    if (status[15:0] == 0 || status[15:0] > 40) fail($sformatf("ring: %0d lines discarded of 40 pending", status[15:0]));
+    if (status[39:32] !== 8'd5) fail($sformatf("ring: %0d link-down events after five link resets", status[39:32]));
+
+    // link_enable = 0 takes the link down at once and holds it, at several ring phases
+    for (int round = 0; round < 3; round++) begin
+      init_before = far0.init_events;
+      link_hold = 1'b1;
+      l2.read_gen = GEN_RANDOM;
+      l2.read_percent = 30;
+      #(random_real(0.0, 3.0 * RING_PERIOD));
+      ring_write(config_of(1'b0, 9));
+      #(30.0);
+      link_hold_strict = 1'b1;
+      #(round == 0 ? 1000.0 : 200.0);
+      if (far_up !== 2'b00 || far0.init_events == init_before) fail("ring: link stayed up with link_enable 0");
+      ring_read(config_value, status);
+      if (status[41:40] !== 2'b00) fail($sformatf("ring: module up reads %b with the link held down", status[41:40]));
+      if (status[39:32] !== 8'(6 + round))
+        fail($sformatf("ring: %0d link-down events, expected %0d", status[39:32], 6 + round));
+      stop_traffic();
+      link_hold_strict = 1'b0;
+      ring_write(config_of(1'b1, 9));
+      link_hold = 1'b0;
+      wait_ready(3000.0, "link_enable 1");
+      probe_traffic("after link_enable");
+    end
+    $display("ring: link_enable 0 held the link down");
+
+    // ring updates in each ring cycle around link-up
+    for (int offset = -2; offset <= 7; offset++) begin
+      run_length = offset % 2 ? 3 : 12;
+      @(posedge ring_clk);
+      #(1.0);
+      fork
+        ring_write(config_of(1'b1, run_length));
+        begin
+          #(669.0 - RESET_MIN - offset * RING_PERIOD - random_real(0.0, RING_PERIOD));
+          pulse_reset(offset % 3 == 0 ? RX1 : TX, RESET_MIN);
+        end
+      join
+      wait_ready(3000.0, "ring update around link-up");
+      probe_traffic("ring update around link-up");
+      expect_config(config_of(1'b1, run_length), "ring update around link-up");
+    end
+    $display("ring: updates around link-up done");
+
+    // ring resets in each ring cycle around link-up, and a write at the first edge after
+    for (int offset = -8; offset <= 6; offset++) begin
+      link_start = $realtime + 100.0;
+      fork
+        begin
+          #(link_start - $realtime);
+          pulse_reset(offset % 4 == 0 ? TX : RX0, RESET_MIN);
+        end
+        begin
+          #(link_start + RESET_MIN + offset * RING_PERIOD + random_real(0.0, RING_PERIOD) - $realtime);
+          pulse_reset(RING, RING_RESET_MIN);
+          if (offset % 2 == 0) ring_write_first(config_of(1'b1, 5 + offset % 7));
+        end
+      join
+      wait_ready(3000.0, "ring reset around link-up");
+      probe_traffic("ring reset around link-up");
+      expect_config(offset % 2 == 0 ? config_of(1'b1, 5 + offset % 7) : config_of(1'b1, 4), "ring reset around link-up");
+    end
+    $display("ring: ring resets around link-up done");
+
+    // ring ignores shifts and updates while in reset
+    fork
+      pulse_reset(RING, RING_RESET_MIN);
+      begin
+        @(posedge ring_clk);
+        #(2.0);
+        ring_shift = 1'b1;
+        ring_in = 1'b1;
+        repeat (5) @(posedge ring_clk);
+        repeat (2) begin
+          #(1.0);
+          if (ring_out !== 1'b0) fail("ring: ring_out not 0 in ring reset");
+          @(posedge ring_clk);
+        end
+        #(2.0);
+        ring_shift = 1'b0;
+        ring_update = 1'b1;
+      end
+    join
+    ring_update = 1'b0;
+    ring_in = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    expect_config(config_of(1'b1, 4), "ring access during ring reset");
+    $display("ring: accesses in ring reset ignored");
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    rng = {32'h9E3779B9, seed} ^ 64'hD1B54A32D192ED03;
+    repeat (8) void'(random_word());
+    far0.rng = {random_word(), random_word()} | 64'h1;
+    far1.rng = {random_word(), random_word()} | 64'h1;
+    l2.rng = {random_word(), random_word()} | 64'h1;
+    core_phase = random_real(0.0, core_period);
+    tx_phase = random_real(0.0, 1.0);
+    rx0_phase = random_real(0.0, 1.0);
+    rx1_phase = random_real(0.0, 1.0);
+    ring_phase = random_real(0.0, RING_PERIOD);
+    rx0_period = 1.0 * (1.0 + random_real(-100.0, 100.0) * 1.0e-6);
+    rx1_period = 1.0 * (1.0 + random_real(-100.0, 100.0) * 1.0e-6);
+    far0.rx_delay = random_real(0.37, 0.53);
+    far1.rx_delay = random_real(0.37, 0.53);
+    $display("bench: test %s, seed %0d, core period %0.4f ns, rx0 %0.6f ns, rx1 %0.6f ns", test, seed,
+             core_period, rx0_period, rx1_period);
+    fork
+      core_clock();
+      tx_clock();
+      rx0_clock();
+      rx1_clock();
+      ring_clock();
+    join_none
+
+    case (test)
+      "workload": run_workload();
+      "random": run_random();
+      "latency": run_latency();
+      "order": run_order();
+      "resets": run_resets();
+      "reset_flits": run_reset_flits();
+      "reset_lengths": run_reset_lengths();
+      "credits": run_credits();
+      "ring": run_ring();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  end
+
+endmodule

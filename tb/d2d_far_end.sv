@@ -1,0 +1,416 @@
+// Chiplet far end of one link module
+`timescale 1ns/1ps
+
+module d2d_far_end #(
+  parameter int MODULE = 0
+) (
+  input  logic         tx_fwd_clk,
+  input  logic [255:0] tx_data,
+  input  logic         rx_clk,
+  output logic [255:0] rx_data,
+  output logic         link_init,
+  output logic         link_up
+);
+  import d2d_tb_pkg::*;
+
+  typedef enum int {ST_DOWN, ST_INIT, ST_HEADER, ST_DATA0, ST_DATA1} request_state_t;
+
+  typedef struct {
+    bit          is_write;
+    logic [5:0]  index;
+    logic [29:0] addr;
+  } entry_t;
+
+  typedef struct {
+    logic [5:0]   index;
+    logic [29:0]  addr;
+    logic [511:0] data;
+    realtime      ready_time;
+    realtime      arrival;
+    bit           bogus;
+  } fill_t;
+
+  // settings
+  real   latency_min = 20.0;
+  real   latency_max = 100.0;
+  real   rx_delay = 0.45;
+  bit    hold_fills = 1'b0;
+  pick_t pick = PICK_READY;
+  bit    slow_drain = 1'b0;
+  real   drain_min = 50.0;
+  real   drain_max = 200.0;
+  bit    junk = 1'b0;
+  logic [63:0] rng = 64'h0123456789ABCDEF;
+  logic [29:0] watch_addr = '1;
+
+  // request side
+  request_state_t request_state = ST_DOWN;
+  int      init_run = 0;
+  int      last_init_run = 0;
+  bit      lone_init = 1'b0;
+  entry_t  pending [3];
+  int      pending_count = 0;
+  bit      pending_valid = 1'b0;
+  logic [63:0]  pending_mask = '0;
+  logic [255:0] data_low = '0;
+  logic [255:0] data_high = '0;
+  bit      index_busy [64];
+  int      writes_held = 0;
+
+  // fill side
+  fill_t   fills [$];
+  realtime drain_times [$];
+  fill_t   current;
+  bit      current_active = 1'b0;
+  int      current_beat = 0;
+  int      credits_owed = 0;
+  bit      ack_needed = 1'b0;
+  int      acks_sent = 0;
+  bit      seen_init = 1'b0;
+  bit      header_was_fill = 1'b0;
+  logic [29:0] header_addr = '0;
+
+  // counters read by the testbench
+  int      init_events = 0;
+  realtime init_start = 0.0;
+  int      idle_headers = 0;
+  int      request_headers = 0;
+  int      write_headers = 0;
+  realtime write_header_time = 0.0;
+  int      reads_received = 0;
+  int      writes_applied = 0;
+  int      watch_writes = 0;
+  int      fill_headers = 0;
+  realtime fill_header_time = 0.0;
+  int      fills_sent = 0;
+  realtime fill_sample [bit [29:0]];
+  int      credits_sent = 0;
+  int      fills_cut = 0;
+
+  // steady-state window, from one header to another
+  realtime window_open = 0.0;
+  realtime window_close = 0.0;
+  realtime tx_first = -1.0;
+  realtime tx_last = -1.0;
+  longint  tx_flits = 0;
+  realtime rx_first = -1.0;
+  realtime rx_last = -1.0;
+  longint  rx_flits = 0;
+
+  initial begin
+    rx_data = '0;
+    link_up = 1'b0;
+    for (int index = 0; index < 64; index++) index_busy[index] = 1'b0;
+  end
+
+  function automatic logic [31:0] random_word();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0];
+  endfunction
+
+  function automatic real random_real(input real low, input real high);
+    return low + (high - low) * real'(random_word() % 10001) / 10000.0;
+  endfunction
+
+  function automatic logic [255:0] random_flit();
+    logic [255:0] flit;
+    for (int word = 0; word < 8; word++) flit[32*word +: 32] = random_word();
+    return flit;
+  endfunction
+
+  function automatic string name();
+    return $sformatf("far end %0d", MODULE);
+  endfunction
+
+  task automatic open_window(input realtime open_at, input realtime close_at);
+    window_open = open_at;
+    window_close = close_at;
+    tx_first = -1.0;
+    tx_last = -1.0;
+    tx_flits = 0;
+    rx_first = -1.0;
+    rx_last = -1.0;
+    rx_flits = 0;
+  endtask
+
+  // queue a fill for an index that awaits none
+  task automatic inject_fill(input logic [5:0] index, input logic [29:0] addr);
+    fill_t fill;
+    fill.index = index;
+    fill.addr = addr;
+    fill.data = random_flit() ^ {random_flit(), 256'b0};
+    fill.ready_time = $realtime;
+    fill.arrival = $realtime;
+    fill.bogus = 1'b1;
+    fills.push_back(fill);
+  endtask
+
+  // send every held fill from a given time on
+  task automatic release_fills_at(input realtime release_at);
+    foreach (fills[index]) fills[index].ready_time = release_at;
+    hold_fills = 1'b0;
+  endtask
+
+  // INIT run: cancel everything and acknowledge
+  function automatic void enter_init();
+    request_state = ST_INIT;
+    init_events++;
+    init_start = $realtime;
+    lone_init = 1'b0;
+    pending_valid = 1'b0;
+    pending_count = 0;
+    fills.delete();
+    drain_times.delete();
+    if (current_active) fills_cut++;
+    current_active = 1'b0;
+    for (int index = 0; index < 64; index++) index_busy[index] = 1'b0;
+    writes_held = 0;
+    credits_owed = 0;
+    ack_needed = 1'b1;
+    acks_sent = 0;
+    seen_init = 1'b1;
+    link_up = 1'b0;
+  endfunction
+
+  // apply a header's entries in slot order
+  function automatic void apply_entries();
+    fill_t fill;
+    for (int slot = 0; slot < pending_count; slot++) begin
+      if (pending[slot].is_write) begin
+        far_mem[pending[slot].addr] = merge_line(far_line(pending[slot].addr), {data_high, data_low}, pending_mask);
+        writes_applied++;
+        if (pending[slot].addr == watch_addr) watch_writes++;
+        if (slow_drain) drain_times.push_back($realtime + random_real(drain_min, drain_max));
+        else credits_owed++;
+      end else begin
+        fill.index = pending[slot].index;
+        fill.addr = pending[slot].addr;
+        fill.data = far_line(pending[slot].addr);
+        fill.ready_time = $realtime + random_real(latency_min, latency_max);
+        fill.arrival = $realtime;
+        fill.bogus = 1'b0;
+        fills.push_back(fill);
+        reads_received++;
+      end
+    end
+    pending_count = 0;
+  endfunction
+
+  function automatic void take_header(input logic [255:0] flit);
+    logic [37:0] slot;
+    int reads;
+    int writes;
+
+    // hold an INIT in header position, which must grow into a run
+    if (flit === INIT_CODE) begin
+      lone_init = 1'b1;
+      return;
+    end
+    if (lone_init) fail($sformatf("%s: INIT flit in header position without a run", name()));
+    if ($isunknown(flit)) fail($sformatf("%s: unknown bits in a header", name()));
+
+    // commit the previous write now that a header other than INIT follows its data
+    if (pending_valid) begin
+      apply_entries();
+      pending_valid = 1'b0;
+    end
+
+    if ($realtime >= window_open && tx_first < 0.0) tx_first = $realtime;
+    if ($realtime >= window_close && tx_first >= 0.0 && tx_last < 0.0) tx_last = $realtime;
+
+    case (flit[255:252])
+      4'h0: begin
+        if (flit != '0) fail($sformatf("%s: idle header with bits set: %h", name(), flit));
+        idle_headers++;
+      end
+      4'h1: begin
+        request_headers++;
+        reads = 0;
+        writes = 0;
+        pending_count = 0;
+        for (int index = 0; index < 3; index++) begin
+          slot = flit[251 - 38 * index -: 38];
+          if (!slot[37] && slot != '0) fail($sformatf("%s: unused slot %0d not zero", name(), index));
+          if (slot[37] && pending_count != index) fail($sformatf("%s: slot %0d used after an empty slot", name(), index));
+          if (slot[37]) begin
+            if (module_of(slot[29:0]) != MODULE)
+              fail($sformatf("%s: line %h belongs to the other module", name(), slot[29:0]));
+            pending[pending_count].is_write = slot[36];
+            pending[pending_count].index = slot[35:30];
+            pending[pending_count].addr = slot[29:0];
+            pending_count++;
+            if (slot[36]) begin
+              writes++;
+            end else begin
+              reads++;
+              if (index_busy[slot[35:30]])
+                fail($sformatf("%s: miss index %0d sent again before its fill", name(), slot[35:30]));
+              index_busy[slot[35:30]] = 1'b1;
+            end
+          end
+        end
+        if (writes > 1) fail($sformatf("%s: %0d writes in one header", name(), writes));
+        if (reads > 2) fail($sformatf("%s: %0d reads in one header", name(), reads));
+        if (writes == 0 && flit[137:74] != '0) fail($sformatf("%s: byte mask without a write", name()));
+        if (flit[73:0] != '0) fail($sformatf("%s: reserved header bits set", name()));
+        if (writes == 1) begin
+          writes_held++;
+          if (writes_held > WRITE_CREDITS)
+            fail($sformatf("%s: write sent without a credit (%0d held)", name(), writes_held));
+          write_headers++;
+          write_header_time = $realtime;
+          pending_mask = flit[137:74];
+          pending_valid = 1'b1;
+          request_state = ST_DATA0;
+          if (tx_first >= 0.0 && tx_last < 0.0) tx_flits += 2;
+        end else begin
+          apply_entries();
+        end
+      end
+      default: fail($sformatf("%s: bad header type %h", name(), flit[255:252]));
+    endcase
+  endfunction
+
+  // request side on the forwarded clock
+  always @(posedge tx_fwd_clk) begin
+    logic [255:0] flit;
+    int prior_run;
+    flit = tx_data;
+    prior_run = init_run;
+    if (flit === INIT_CODE) init_run++;
+    else init_run = 0;
+
+    case (request_state)
+      ST_DOWN: begin
+        if (init_run >= 3) enter_init();
+      end
+      ST_INIT: begin
+        if (flit !== INIT_CODE) begin
+          if (acks_sent < 3) fail($sformatf("%s: adapter left INIT after %0d INIT_ACK flits", name(), acks_sent));
+          last_init_run = prior_run;
+          request_state = ST_HEADER;
+          link_up = 1'b1;
+          take_header(flit);
+        end
+      end
+      default: begin
+        if (init_run >= 3) begin
+          enter_init();
+        end else begin
+          case (request_state)
+            ST_HEADER: take_header(flit);
+            ST_DATA0: begin
+              data_low = flit;
+              request_state = ST_DATA1;
+            end
+            ST_DATA1: begin
+              data_high = flit;
+              request_state = ST_HEADER;
+            end
+            default: ;
+          endcase
+        end
+      end
+    endcase
+  end
+
+  // the adapter's module cannot be up before three INIT_ACK flits went out
+  assign link_init = (request_state == ST_DOWN || request_state == ST_INIT) && acks_sent < 3;
+
+  // choose the fill to send next
+  function automatic int pick_fill();
+    int chosen;
+    int ready_count;
+    chosen = -1;
+    ready_count = 0;
+    if (hold_fills) return -1;
+    for (int index = 0; index < fills.size(); index++) begin
+      if (fills[index].ready_time <= $realtime) begin
+        ready_count++;
+        case (pick)
+          PICK_READY: if (chosen < 0 || fills[index].ready_time < fills[chosen].ready_time) chosen = index;
+          PICK_NEWEST: if (chosen < 0 || fills[index].arrival >= fills[chosen].arrival) chosen = index;
+          default: if (chosen < 0 || random_word() % ready_count == 0) chosen = index;
+        endcase
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic logic [255:0] next_flit();
+    logic credit;
+    int chosen;
+
+    header_was_fill = 1'b0;
+    if (!seen_init) return junk ? random_flit() : '0;
+
+    if (ack_needed) begin
+      if (acks_sent >= 3 && request_state != ST_INIT) begin
+        ack_needed = 1'b0;
+      end else begin
+        acks_sent++;
+        return INIT_ACK_CODE;
+      end
+    end
+
+    // data flits of the fill in progress
+    if (current_active) begin
+      if (current_beat == 1) begin
+        current_beat = 2;
+        return current.data[255:0];
+      end
+      current_active = 1'b0;
+      fills_sent++;
+      if (!current.bogus) begin
+        filled_reads[current.addr].push_back(current.arrival);
+        index_busy[current.index] = 1'b0;
+      end
+      return current.data[511:256];
+    end
+
+    // release write credits whose drain time has passed
+    for (int index = drain_times.size() - 1; index >= 0; index--) begin
+      if (drain_times[index] <= $realtime) begin
+        drain_times.delete(index);
+        credits_owed++;
+      end
+    end
+
+    // header
+    credit = 1'b0;
+    if (credits_owed > 0) begin
+      credits_owed--;
+      writes_held--;
+      credits_sent++;
+      credit = 1'b1;
+    end
+    if ($realtime >= window_open && rx_first < 0.0) rx_first = $realtime;
+    if ($realtime >= window_close && rx_first >= 0.0 && rx_last < 0.0) rx_last = $realtime;
+    chosen = pick_fill();
+    if (chosen >= 0) begin
+      current = fills[chosen];
+      fills.delete(chosen);
+      current_active = 1'b1;
+      current_beat = 1;
+      fill_headers++;
+      fill_header_time = $realtime;
+      header_was_fill = 1'b1;
+      header_addr = current.addr;
+      if (rx_first >= 0.0 && rx_last < 0.0) rx_flits += 2;
+      return {4'h2, current.index, credit, 245'b0};
+    end
+    return {4'h0, 6'b0, credit, 245'b0};
+  endfunction
+
+  // fill side on the rx clock, changing after each edge as at the pins
+  always @(posedge rx_clk) begin
+    logic [255:0] flit;
+    if (header_was_fill) fill_sample[header_addr] = $realtime;
+    flit = next_flit();
+    #(rx_delay);
+    rx_data = flit;
+  end
+
+endmodule
