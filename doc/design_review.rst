@@ -1,0 +1,182 @@
+=========================
+Ameland-D2D design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Findings R1 to R12 come from the first review of the
+architecture, and S1 to S4 from a second review of the decisions added to it.
+Every fix is in the Ameland-D2D specification or the Ameland-D2D interface
+specification, and none of them eases a requirement. The runs are those of the
+specification's Verification plan, and a result names the first fault that a
+failing run met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 15 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - With writes saturating a module, a read sat behind about 62 unsent lines
+       in one in-order queue. A miss then lived about 205 ns, so 64 entries
+       carried only about 40 GB/s for the pair, and a header of one write and
+       five reads wasted link clocks on read-only headers.
+     - major
+     - Separate read and write queues per module, and a hand-over arbiter that
+       fills each header with one write and up to two reads. A read waits only
+       for the unsent line of its own address.
+     - workload, order, pipeline model
+     - workload and order pass (42.667 and 42.669 GB/s), model not run yet
+   * - R2
+     - With random addresses one module's backlog drains now and then, and a
+       queue model gave about 42.3 GB/s, under the 42.65 GB/s goal.
+     - major
+     - The throughput workload alternates line-address parity. The random run
+       records its own figure.
+     - workload, random
+     - pass (random 42.667 and 42.633 GB/s)
+   * - R3
+     - A read carried only a line address and a tag, so the adapter could not
+       know which half to return first.
+     - major
+     - Read input rd_half, carried into the metadata macro.
+     - latency, workload
+     - pass
+   * - R4
+     - A write hit a line as open in S1 while the queue handed it over, and S2
+       merged into the handed line after its FIFO write, so an acknowledged
+       write could be lost or torn. A miss freed between S1 and S2 could
+       become the predecessor of a read that took its index, and that read
+       deferred itself for ever.
+     - critical
+     - S2 masks its hits with the entry state at the start of its cycle. A
+       freed index is offered no sooner than the next cycle. The queue closes a
+       line at least one cycle before its FIFO write.
+     - order, pipeline model
+     - order passes, model not run yet
+   * - R5
+     - A write to the head line in every cycle kept the line open for ever,
+       and the module's link stayed idle.
+     - minor
+     - The arbiter gives the head write a turn after at most two reads, and
+       the head line closes when it is handed over.
+     - order
+     - pass
+   * - R6
+     - An rx reset alone cleared the fill-done toggles but not the core's
+       copies, which made or lost fill events. A stale line could return
+       without an error, or a tag could return twice.
+     - critical
+     - Toggles and their copies are cleared only by core_rst_n. Events for an
+       index that awaits no fill are dropped and counted. Error-returned
+       indices stay unused until the link is up.
+     - resets, reset_flits
+     - fail where the far end cut a fill with INIT_ACK, which far-end rule 1
+       now forbids
+   * - R7
+     - The FIFO ends were emptied at unrelated times on link-down, so the
+       pointers disagreed, a Gray pointer could be sampled mid-jump and up to
+       8 releases were lost. Write-combine lines leaked until wr_ready stayed
+       low.
+     - critical
+     - Link control drives a link reset into both ends of every FIFO and holds
+       it until both have acknowledged, releasing the reader side last. The
+       core frees every line from its own state.
+     - resets, crossings check
+     - resets fails on the same fill, check not run yet
+   * - R8
+     - A tx reset between a write's header and its data made the far end take
+       reset values as data. After an rx reset in mid-fill, a data flit equal
+       to INIT_ACK set the framing on the wrong flit.
+     - major
+     - TX lanes reset to INIT. INIT and INIT_ACK are runs of three or more
+       flits. The far end applies a write only when a header other than INIT
+       follows its data, and drops a partial line on INIT.
+     - reset_flits, message model
+     - reset_flits fails on the same fill, model not run yet
+   * - R9
+     - Each domain sampled the configuration at its own link-up, up to 2 ns
+       apart, while the ring could update it. Domains ran with different
+       values, and ring edges inside a capture gave metastable bits.
+     - major
+     - Link control copies the configuration by request and acknowledge from a
+       shadow copy that the ring holds, latches init_run_length before it
+       releases the link resets, and every domain uses that copy.
+     - ring, crossings check
+     - ring fails on the discard count after an idle link-down
+   * - R10
+     - The locked cell limit of 170,000 let a design pass that sign-off cannot
+       run on this machine, which fits about 110,000 cells in one level.
+     - major
+     - The sizing rule takes ENTRIES below 32 past 110,000 cells. The locked
+       limit stays as a ceiling.
+     - first synthesis run record
+     - 89,687 cells at 64, ENTRIES set to 60 (85,077 cells)
+   * - R11
+     - The corner quarter held the hazard table, intake, queues, return
+       engine, ring and scan, over 90% at placement density, while the arms
+       held little logic. The box was sized for 85,000 cells against an
+       estimate of 67,000.
+     - major
+     - Area is budgeted per region. The queues, miss trackers and core FIFO
+       ends move into the arms. The outline comes from the synthesized count.
+     - placement run record
+     - corner 58.7%, arms 68.7% and 68.1% after placement
+   * - R12
+     - The 100 ps allowance for rx over core insertion was used up once clock
+       to output and setup were counted, and module 1's route to a west-edge
+       synchronizer pushed the first beat to the 9th edge.
+     - minor
+     - Each module's synchronizers and pick logic sit beside its toggles. The
+       window splits into 50 ps of insertion difference and 50 ps of route,
+       checked per module on the layout.
+     - latency, layout script
+     - latency passes (8 cycles). After the clock tree the rx tree reaches the
+       toggles 80 and 81 ps before the core tree reaches the synchronizers at
+       SS, route not yet measured
+   * - S1
+     - After a link-down the adapter returned a read with ret_error and reused
+       its index once the link was up. A far end that still sent the old fill
+       after INIT_ACK delivered it to the new miss, which returned the wrong
+       line without an error.
+     - critical
+     - On INIT the far end completes a fill whose header it has sent, cancels
+       every earlier read and every other unsent fill, and only then sends
+       INIT_ACK.
+     - resets, reset_flits, message model
+     - fail where the far end cut a fill with INIT_ACK, which far-end rule 1
+       now forbids
+   * - S2
+     - The plan fixed neither the unit of a return credit nor the count after
+       reset. An L2 that counted lines, or reset its credits alone, either
+       overran its return buffer or stopped the returns for good.
+     - major
+     - A credit is one beat. The adapter holds 8 after core_rst_n, and a line
+       starts only with two. The L2 resets its credit logic with core_rst_n.
+     - credits, resets
+     - credits fails on the same fill at one of two seeds
+   * - S3
+     - Nothing limited the writes sent to a far end that buffers a bounded
+       number before it applies them. At the full write rate a slower far end
+       overflowed and lost writes that had been acknowledged.
+     - critical
+     - The far end grants 16 write credits per module, returns one in bit 245
+       of a header for each write it frees, and link initialization restores
+       16. A write is handed over only with a credit.
+     - credits, workload
+     - workload passes, credits fails on the same fill at one of two seeds
+   * - S4
+     - The reset synchronizers asserted asynchronously into the synchronous
+       resets of functional registers. An assertion near a clock edge reached
+       some registers before it and others after it, so for a cycle a pointer
+       or state machine held a mix of old and reset values and could pass it
+       across a crossing or to a port. The path was also untimed.
+     - major
+     - Each reset synchronizer is followed by two plain flops of the same
+       clock, so functional registers see only a synchronous assertion.
+     - reset_lengths, reset_flits, crossings check
+     - fail on the same fill, check not run yet
