@@ -78,7 +78,6 @@ module ameland_d2d #(
     wire          link_wr_rst_n;
     wire          link_rd_rst_n;
     wire          core_wr_side_rst;
-    wire          core_rd_side_rst;
 
     // Link control
     wire          link_up;
@@ -251,12 +250,14 @@ module ameland_d2d #(
         .rst_n_out (tx_rd_rst_n)
     );
 
-    assign tx_wr_side_rst = ~tx_pin_rst_n | ~tx_wr_rst_n;
+    // Reset the release FIFOs at both ends by the writer-end link reset alone. Link control asserts
+    // it only after the packers have stopped and their last releases have reached the core, because
+    // a tx end cleared on its own makes the core end read stale words.
+    assign tx_wr_side_rst = ~tx_wr_rst_n;
     assign tx_rd_side_rst = ~tx_pin_rst_n | ~tx_rd_rst_n;
 
-    // Core ends of the FIFOs: the entry FIFO writes, the release FIFO reads
+    // Core ends of both FIFOs
     assign core_wr_side_rst = core_rst | ~link_wr_rst_n;
-    assign core_rd_side_rst = core_rst | ~link_rd_rst_n;
 
     // Configuration ring
     d2d_config_ring u_ring (
@@ -585,7 +586,7 @@ module ameland_d2d #(
                 .wdata  (release_wdata),
                 .wfull  (release_wfull),
                 .rclk   (core_root),
-                .rrst   (core_rd_side_rst),
+                .rrst   (core_wr_side_rst),
                 .rvalid (release_rvalid),
                 .rdata  (release_rdata),
                 .rpop   (release_pop)

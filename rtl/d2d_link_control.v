@@ -44,6 +44,11 @@ module d2d_link_control (
     localparam [2:0] UP         = 3'd6;
     localparam [2:0] DOWN       = 3'd7;
 
+    // A last release crosses within 4 cycles of the acknowledge, and the far end answers INIT
+    // within 32 link cycles (47 core cycles)
+    localparam [6:0] DRAIN_CYCLES = 7'd8;
+    localparam [6:0] INIT_CYCLES  = 7'd64;
+
     reg  [2:0]  state;
     reg  [2:0]  next;
     reg         link_enable;
@@ -52,6 +57,7 @@ module d2d_link_control (
     reg  [7:0]  acc_discard;
     reg  [7:0]  acc_drop;
     reg  [3:0]  acc_down;
+    reg  [6:0]  stopped;
 
     wire [10:0] seen;
     wire        pins_in_reset;
@@ -60,6 +66,8 @@ module d2d_link_control (
     wire        readers_out;
     wire        both_up;
     wire        cause;
+    wire        drained;
+    wire        init_sent;
     wire        snap_done;
     wire        evt_start;
     wire [7:0]  new_discard;
@@ -102,6 +110,20 @@ module d2d_link_control (
     assign both_up = seen[7] & seen[8];
     assign cause = pins_in_reset | ~link_enable;
 
+    // Count the cycles for which the tx acknowledge has shown the packers in reset. The release
+    // FIFOs are reset only after the last releases have crossed, and the unpackers are released
+    // only after the far end has answered this INIT run rather than an earlier one.
+    always @(posedge clk) begin
+        if (rst | seen[2]) begin
+            stopped <= 7'd0;
+        end else if (stopped != INIT_CYCLES) begin
+            stopped <= stopped + 7'd1;
+        end
+    end
+
+    assign drained = (stopped >= DRAIN_CYCLES);
+    assign init_sent = (stopped == INIT_CYCLES);
+
     // Sequence the link resets
     always @(*) begin
         next = state;
@@ -115,7 +137,7 @@ module d2d_link_control (
                 next = HOLD;
             end
             HOLD: begin
-                if (~pins_in_reset & snap_new & link_enable) begin
+                if (~pins_in_reset & snap_new & link_enable & init_sent) begin
                     next = RELEASE_WR;
                 end
             end
@@ -146,7 +168,7 @@ module d2d_link_control (
                 end
             end
             default: begin
-                if (~busy) begin
+                if (~busy & drained) begin
                     next = ASSERT;
                 end
             end
@@ -164,7 +186,7 @@ module d2d_link_control (
         end else begin
             state <= next;
             link_wr_rst_n <= (next != ASSERT) & (next != FLUSH) & (next != HOLD);
-            link_rd_rst_n <= (next != ASSERT) & (next != FLUSH) & (next != HOLD) & (next != RELEASE_WR);
+            link_rd_rst_n <= (next != ASSERT) & (next != FLUSH) & (next != HOLD) & (next != RELEASE_WR) & (next != DOWN);
             link_up <= (next == UP);
             flush <= (next == FLUSH);
             free_all <= (state == INIT) & (next == UP);

@@ -129,7 +129,15 @@ module d2d_rx_unpacker (
         .clk_n (toggle_clk)
     );
 
-    assign toggle_flip = {63'd0, rb_wr_en & rb_wr_half} << rb_wr_index;
+    // Decode the index bit by bit instead of shifting by it, so that the unreset index
+    // cannot make the toggles unknown while no fill is written
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : flip_bits
+            localparam [5:0] INDEX = i;
+
+            assign toggle_flip[i] = rb_wr_en & rb_wr_half & (rb_wr_index == INDEX);
+        end
+    endgenerate
 
     always @(posedge toggle_clk) begin
         if (core_rst) begin

@@ -12,7 +12,7 @@ module d2d_tx_packer (
     output wire [5:0]   wcb_rd_index,
     input  wire [511:0] wcb_rd_data,
     input  wire [63:0]  wcb_rd_mask,
-    output reg          release_valid,
+    output wire         release_valid,
     output reg  [5:0]   release_index,
     input  wire         release_full,
     output reg  [255:0] tx_data
@@ -37,6 +37,7 @@ module d2d_tx_packer (
     reg [5:0]  write_index;
     reg        mask_ready;
     reg [5:0]  line_index;
+    reg        line_sent;
 
     wire [3:0]   run_length;
     wire         init_done;
@@ -61,7 +62,7 @@ module d2d_tx_packer (
 
     // Send the gathered slots on a header turn once the write's line has been read
     assign header_turn = running & (phase == PHASE_HEADER);
-    assign release_blocked = release_valid & release_full;
+    assign release_blocked = line_sent & release_full;
     assign send = header_turn & slot_valid[0] & (~has_write | (mask_ready & ~release_blocked));
 
     // Gather FIFO entries in order, at most one write and two reads a header
@@ -164,16 +165,20 @@ module d2d_tx_packer (
         end
     end
 
-    // Release the write-combine entry once its upper half is on the lanes
+    // Release the write-combine entry with the header that follows its upper half.
+    // The far end commits a write only on that header, so a reset that puts INIT on the lanes
+    // in its place must keep the line, and the flush then counts it as discarded.
     always @(posedge tx_clk) begin
         if (rst) begin
-            release_valid <= 1'b0;
+            line_sent <= 1'b0;
         end else if (running & (phase == PHASE_DATA1)) begin
-            release_valid <= 1'b1;
+            line_sent <= 1'b1;
         end else if (!release_full) begin
-            release_valid <= 1'b0;
+            line_sent <= 1'b0;
         end
     end
+
+    assign release_valid = line_sent & ~rst;
 
     always @(posedge tx_clk) begin
         if (running & (phase == PHASE_DATA1)) begin
