@@ -411,7 +411,7 @@ therefore sees an asynchronous assertion. In a domain with period T:
    * - tx pin reset
      - tx
      - tx_rst_n and core_rst_n
-     - packers and both FIFO ends in tx
+     - packers and the tx ends of the entry FIFOs
    * - tx writer link reset
      - tx
      - writer link reset
@@ -469,9 +469,10 @@ Link control
 
 Link control runs on core_clk and drives two link resets, each through reset
 synchronizers into the other domains. The writer link reset covers the core
-ends of the entry FIFOs, the tx ends of the release FIFOs and the unpackers.
-The reader link reset covers the tx ends of the entry FIFOs, the packers, the
-core ends of the release FIFOs and the core's write-credit logic. Every tx and
+ends of the entry FIFOs, both ends of the release FIFOs and the unpackers.
+The reader link reset covers the tx ends of the entry FIFOs, the packers and
+the core's write-credit logic. A tx pin reset alone therefore never empties one
+end of a release FIFO while the other end still reads it. Every tx and
 rx reset comes back to link control through a two-flop synchronizer as an
 acknowledge.
 
@@ -511,8 +512,11 @@ acknowledge.
      - a pin reset, link_enable = 0 or a module that is not up takes the link
        to DOWN and counts a link-down. The intake accepts only in UP.
    * - DOWN
-     - both released
-     - S0 to S3 are empty, then ASSERT
+     - reader asserted
+     - S0 to S3 are empty and the tx reader end has been seen in reset for 8
+       core cycles, then ASSERT. The packers stop first, so the last release
+       has crossed (within 4 core cycles) before the release FIFOs are reset
+       and the flush counts exactly the lines that were not read out.
 
 A pin reset or link_enable = 0 seen in RELEASE_WR or RELEASE_RD goes back to
 ASSERT. The writer ends are released first and the reader ends last.
