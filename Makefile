@@ -2,6 +2,11 @@
 
 include tools/tools.mk
 include flow/settings.mk
+include model/model.mk
+include ci.mk
+include verify.mk
+
+.DEFAULT_GOAL := all
 
 FLOW_DIR := flow
 export FLOW_DIR
@@ -10,13 +15,19 @@ SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR       := $(BUILD)/pdn
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+ROUTE_DIR     := $(BUILD)/route
+FINAL_DIR     := $(BUILD)/final
 
 SYNTH_OUT     := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_OUT := $(FLOORPLAN_DIR)/$(DESIGN).odb
 PDN_OUT       := $(PDN_DIR)/$(DESIGN).odb
 PLACE_OUT     := $(PLACE_DIR)/$(DESIGN).odb
+CTS_OUT       := $(CTS_DIR)/$(DESIGN).odb
+ROUTE_OUT     := $(ROUTE_DIR)/$(DESIGN).odb
+FINAL_OUT     := $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place checks test-checks clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish final checks test-checks clean FORCE
 all: place
 
 # A stage is redone only when the content of its inputs changes: each stage's stamp holds the sums of its
@@ -78,6 +89,63 @@ $(PLACE_OUT): $(PLACE_DIR)/inputs.md5
 
 place: $(PLACE_OUT)
 
+# clock trees, hold and setup repair
+CTS_INPUTS := $(PLACE_OUT) $(SDC_FUNC) flow/cts.tcl flow/report.tcl flow/hold.tcl flow/load.tcl tools/tools.mk \
+    $(PNR_SETUP)
+$(CTS_DIR)/inputs.md5: FORCE | $(PLACE_OUT)
+	$(call stamp,$(CTS_INPUTS),$(CTS_VARIABLES))
+
+$(CTS_OUT): $(CTS_DIR)/inputs.md5
+	STAGE_INPUT=$(PLACE_OUT) STAGE_DIR=$(CTS_DIR) \
+	    $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E '^cts:' $(CTS_DIR)/cts.log
+	@cat $(CTS_DIR)/$(DESIGN).clocks.txt $(CTS_DIR)/$(DESIGN).timing.txt
+
+cts: $(CTS_OUT)
+
+# global and detailed routing, fill; every run's overflow and violation count go to the history
+ROUTE_INPUTS := $(CTS_OUT) $(SDC_FUNC) flow/route.tcl flow/report.tcl flow/hold.tcl flow/load.tcl tools/tools.mk \
+    $(PNR_SETUP)
+$(ROUTE_DIR)/inputs.md5: FORCE | $(CTS_OUT)
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_VARIABLES))
+
+$(ROUTE_OUT): $(ROUTE_DIR)/inputs.md5
+	@rm -f $(ROUTE_DIR)/$(DESIGN).route.txt $(ROUTE_OUT) $(ROUTE_DIR)/$(DESIGN).def
+	STAGE_INPUT=$(CTS_OUT) STAGE_DIR=$(ROUTE_DIR) \
+	    $(PNR_RUN) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1; status=$$?; \
+	    { date -u '+run %F %T'; cat $(ROUTE_DIR)/$(DESIGN).route.txt 2>/dev/null; } >> $(ROUTE_DIR)/history.txt; \
+	    if [ $$status -ne 0 ]; then tail -20 $(ROUTE_DIR)/route.log; exit 1; fi
+	@cat $(ROUTE_DIR)/$(DESIGN).route.txt $(ROUTE_DIR)/$(DESIGN).clocks.txt $(ROUTE_DIR)/$(DESIGN).timing.txt
+
+route: $(ROUTE_OUT)
+
+# final DEF, netlist, GDS and pictures
+FINAL_INPUTS := $(ROUTE_OUT) flow/finish.tcl flow/gds_merge.py flow/image.tcl flow/load.tcl tools/tools.mk
+FINAL_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS ROUTE_FILL_CELLS FINAL_GDS_ALLOW_EMPTY FINAL_PIN_DATATYPE \
+    FINAL_DRAWN_DATATYPE IMAGE_FILES
+FINAL_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACRO_MASTERS),$(KIT_DIR)/lef/$(macro).lef)
+FINAL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+IMAGE_FILES := doc/layout.png $(IMAGE_SMALL_WIDTH) $(FINAL_DIR)/$(DESIGN).png $(IMAGE_LARGE_WIDTH)
+$(FINAL_DIR)/inputs.md5: FORCE | $(ROUTE_OUT)
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_VARIABLES))
+
+$(FINAL_OUT): $(FINAL_DIR)/inputs.md5
+	STAGE_INPUT=$(ROUTE_OUT) STAGE_DIR=$(FINAL_DIR) \
+	    $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
+	$(LAYOUT_PYTHON) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lef $(FINAL_LEF) --gds $(FINAL_GDS) --allow-empty '$(FINAL_GDS_ALLOW_EMPTY)' \
+	    --pin-datatype $(FINAL_PIN_DATATYPE) --drawn-datatype $(FINAL_DRAWN_DATATYPE) --out $@.new \
+	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILES="$(IMAGE_FILES)" \
+	    $(IMAGE_RUN) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+	@grep -E '^(finish|gds|image):' $(FINAL_DIR)/finish.log $(FINAL_DIR)/gds.log $(FINAL_DIR)/image.log
+	@mv $@.new $@
+
+finish: $(FINAL_OUT)
+
+final: $(FINAL_OUT)
+
 # the project's own checks on the placed design
 checks: $(PLACE_OUT)
 	$(PYTHON) scripts/check_utilization.py --def $(PLACE_DIR)/$(DESIGN).def --lef-dir $(KIT_DIR)/lef
@@ -91,4 +159,4 @@ test-checks:
 	$(PYTHON) scripts/test_checks.py --lef-dir $(KIT_DIR)/lef
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)

@@ -1,0 +1,91 @@
+# Hold repair
+
+# list the nets on paths from registers of one clock to registers of another, clock nets left out
+proc crossing_nets {from_clock to_clock} {
+    set ends [all_registers -clock [get_clocks $to_clock] -data_pins]
+    set starts {}
+    foreach pin [get_fanin -to $ends -startpoints_only] {
+        if {[get_property $pin is_register_clock] &&
+            $from_clock in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+            lappend starts {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        }
+    }
+    if {[llength $starts] == 0} {
+        return {}
+    }
+    set ahead {}
+    foreach pin [get_fanout -from $starts -flat] {
+        if {![get_property $pin is_register_clock]} {
+            dict set ahead [get_full_name $pin] 1
+        }
+    }
+    set nets {}
+    foreach pin [get_fanin -to $ends -flat] {
+        if {[dict exists $ahead [get_full_name $pin]] && ![get_property $pin is_port]} {
+            foreach net [get_nets -quiet -of_objects $pin] {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# repair hold with the delay cells freed, and keep the padding off the bounded crossings that CTS_HOLD_CROSSINGS
+# names: a chain for the ring's 300 ps of hold uncertainty on a net that such a crossing shares would break its bound
+proc repair_hold {margin args} {
+    set kept {}
+    foreach pair $::env(CTS_HOLD_CROSSINGS) {
+        lassign [split $pair :] from to
+        lappend kept {*}[crossing_nets $from $to]
+    }
+    if {[llength $kept]} {
+        set_dont_touch $kept
+    }
+    puts "hold: [llength $kept] nets of bounded crossings kept free of hold cells"
+    unset_dont_use $::env(CTS_HOLD_CELLS)
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[llength $kept]} {
+        pad_missed_ends $margin [lmap net $kept {get_full_name $net}]
+        unset_dont_touch $kept
+    }
+    set_dont_use $::env(CTS_HOLD_CELLS)
+}
+
+# pad the ends that the repair left, where their only free nets lie further back on the path: put the longest
+# delay cell before the last cell input on the worst hold path whose net is no crossing's, until the end meets
+proc pad_missed_ends {margin kept} {
+    set cell [lindex $::env(CTS_HOLD_CELLS) end]
+    set padded 0
+    foreach corner {fast slow} {
+        with_output_to_variable text [list report_checks -path_delay min -corner $corner -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}] -format end]
+        set ends [get_pins -quiet [lmap line [split $text "\n"] {lindex $line 0}]]
+        foreach end $ends {
+            for {set step 0} {$step < 16} {incr step} {
+                with_output_to_variable path [list report_checks -path_delay min -corner $corner -to $end \
+                    -fields input_pin -format full -digits 3]
+                set slack ""
+                regexp {(-?[0-9.]+)\s+slack} $path -> slack
+                if {$slack eq "" || $slack >= $margin} {
+                    break
+                }
+                set target ""
+                foreach line [split $path "\n"] {
+                    if {[llength $line] >= 4 && [lindex $line 2] in {^ v}} {
+                        set pin [get_pins -quiet [lindex $line 3]]
+                        if {[llength $pin] == 1 && [get_property $pin direction] eq "input" && $pin ne $end &&
+                            ![get_property $pin is_clock] && [get_full_name [get_nets -of_objects $pin]] ni $kept} {
+                            set target $pin
+                        }
+                    }
+                }
+                if {$target eq ""} {
+                    break
+                }
+                insert_buffer -buffer_cell $cell -load_pins $target -buffer_name hold_pad -net_name hold_pad
+                incr padded
+            }
+        }
+    }
+    puts "hold: $padded delay cells put by hand before ends that the repair left"
+}
