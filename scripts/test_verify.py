@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Each check of the layout and the netlists must fail on its bad input"""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+def run(name, command, expected_status, message, env=None, timeout=3600):
+    """Run a check on a bad input; it passes when the check fails with an expected status and the message."""
+    print(f"test: {name}")
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout,
+                            env={**os.environ, **(env or {})})
+    output = result.stdout + result.stderr
+    statuses = expected_status if isinstance(expected_status, tuple) else (expected_status,)
+    if result.returncode in statuses and message in output:
+        print(f"ok: {name} fails with exit {result.returncode}: {message}")
+        return True
+    print(f"not ok: {name} gave exit {result.returncode}, without exit {statuses} and '{message}'")
+    print(output[-3000:])
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--synth-netlist", required=True)
+    parser.add_argument("--chains-report", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--simulate", required=True)
+    parser.add_argument("--equivalence", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    work = Path(args.work).resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    results = []
+
+    # clock table: a skew over its limit, though the row claims a pass, and a row without its limit
+    skew = [CASES / "clock_check_core_skew.slow.txt", CASES / "clock_check_core_skew.fast.txt"]
+    results.append(run("clock table with the core skew over", ["tclsh", "scripts/clock_report.tcl"], 1,
+                       "1 figures over their limits",
+                       {"REPORT_DIR": str(work / "clock"), "CLOCK_CORNER_FILES": " ".join(map(str, skew))}))
+    short = [CASES / "clock_check_short_row.slow.txt", CASES / "clock_check_core_skew.fast.txt"]
+    results.append(run("clock table with a short row", ["tclsh", "scripts/clock_report.tcl"], 2,
+                       "unparsed line", {"REPORT_DIR": str(work / "clock"), "CLOCK_CORNER_FILES": " ".join(map(str, short))}))
+
+    # lane table: one rx lane short of hold at the fast corner
+    lanes = [CASES / "lane_table_rx_hold.slow.csv", CASES / "lane_table_rx_hold.fast.csv"]
+    results.append(run("lane table with an rx lane short of hold", ["tclsh", "scripts/lane_table.tcl"], 1,
+                       "module 1 rx lane 7 outside its budget: hold FF",
+                       {"REPORT_DIR": str(work / "lanes"), "LANE_CORNER_FILES": " ".join(map(str, lanes)),
+                        "LANE_DOCUMENT": str(work / "lanes" / "lane_table.rst")}))
+
+    # scan shift: a netlist copy with the scan inputs of two flops of chain 3 swapped
+    swapped = work / "scan_swapped.v"
+    subprocess.run([sys.executable, "scripts/scan_chains.py", args.netlist, "--swap", "3", "100", "103",
+                    "--output", str(swapped)], cwd=ROOT, check=True)
+    results.append(run("scan shift with two links of chain 3 swapped",
+                       [sys.executable, "scripts/scan_sim.py", "--netlist", str(swapped), "--chains-report",
+                        args.chains_report, "--liberty", *args.liberty, "--work", str(work / "scan"),
+                        "--simulate", args.simulate], 1, "scan: chain 3: "))
+
+    # four-state reset: a write response register that holds its value through reset
+    rtl = work / "fourstate_rtl"
+    shutil.copytree(ROOT / "rtl", rtl / "rtl", ignore=shutil.ignore_patterns("macros"))
+    subprocess.run(["patch", "-p1", "-d", str(rtl), "-i", str(CASES / "fourstate_unreset_write_response.patch")],
+                   check=True)
+    sources = " ".join(str(path) for path in sorted((rtl / "rtl").glob("*.v")))
+    results.append(run("four-state reset with an unreset write response",
+                       ["make", "--no-print-directory", "fourstate", f"FOURSTATE_RTL={sources}",
+                        f"FOURSTATE_DIR={work / 'fourstate'}"], 2, "FOURSTATE FAIL"))
+
+    # equivalence: the synthesized netlist with one AND turned into an OR; the checker may prove the difference
+    # (exit 1) or find no relation between the registers (exit 2), and either fails the check
+    mutated = work / "eqcheck_and_as_or.v"
+    with open(mutated, "w") as output:
+        subprocess.run(["sed", "-f", str(CASES / "eqcheck_and_as_or.sed"), args.synth_netlist], stdout=output, check=True)
+    changed = [line for line in mutated.read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
+    original = [line for line in Path(args.synth_netlist).read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
+    if len(changed) != len(original) + 1:
+        print("not ok: the mutation did not turn exactly one AND into an OR")
+        results.append(False)
+    else:
+        results.append(run("equivalence of a netlist with an AND turned into an OR",
+                           [args.equivalence, "test_and_as_or", str(mutated)], (1, 2), "eqcheck: FAIL"))
+
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return passed == len(results)
+
+
+if __name__ == "__main__":
+    sys.exit(0 if main() else 1)
