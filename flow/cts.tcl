@@ -157,7 +157,7 @@ proc hang {iterm root {own 1}} {
     set name "clock_hang_$::made"
     incr ::made
     set buffer [odb::dbInst_create $::block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     [$buffer findITerm Y] connect $net

@@ -82,7 +82,7 @@ proc pad_missed_ends {margin kept} {
                 if {$target eq ""} {
                     break
                 }
-                insert_buffer -buffer_cell $cell -load_pins $target -buffer_name hold_pad -net_name hold_pad
+                insert_buffer -buffer_cell $cell -load_pins $target -buffer_name hold_pad -net_name hold_pad_net
                 incr padded
             }
         }
