@@ -131,9 +131,9 @@ set_max_delay $link_period -ignore_clock_latency -from [get_clocks {rx0_clk rx1_
 set_false_path -hold -from [get_clocks {rx0_clk rx1_clk}] -to [get_clocks tx_clk]
 
 # Core and ring crossings
-# Bound the snapshot and status handshakes between ring_clk and core_clk to the core period, and drop hold as for every asynchronous pair.
+# Bound the snapshot and status handshakes between ring_clk and core_clk to the period of the receiving clock, and drop hold as for every asynchronous pair. The counts and the configuration copy are held from the request until the acknowledge, and the receiver samples them at least two of its own cycles after the synchronized request, so one receiving period bounds the spread between their bits. The ring end needs 300 ps of hold padding for its own uncertainty, which a core-period bound into the ring would not leave room for.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $ring_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 

@@ -1,0 +1,41 @@
+# Continuous integration targets
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS   ?= 4
+CI_DIR         := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-early ci-flow test-route-gate
+
+# run every check that CI holds a landing to
+ci: ci-function ci-flow ci-early checks test-checks test-route-gate eqcheck
+	@echo "ci: all steps passed"
+
+# testbench, lock and mutants; an open item passes only when signoff/pending lists it
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function \
+	    | tee $(CI_DIR)/function.log
+	@tail -1 $(CI_DIR)/function.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || { echo "ci: function checks failed"; exit 1; }
+
+# the flow at full size through detailed routing; router violations and negative slack must be pending
+ci-flow: final
+	$(PYTHON) scripts/check_route_gate.py --route $(ROUTE_DIR)/$(DESIGN).route.txt \
+	    --timing $(ROUTE_DIR)/$(DESIGN).timing.txt --pending signoff/pending
+
+# the route gate must fail on router violations that the pending list does not name
+test-route-gate:
+	@mkdir -p $(CI_DIR)
+	@$(PYTHON) scripts/check_route_gate.py --route tests/cases/route_gate_violations.route.txt \
+	    --timing tests/cases/route_gate.timing.txt --pending tests/cases/route_gate_no_routing.pending \
+	    > $(CI_DIR)/route_gate_bad.log 2>&1; status=$$?; cat $(CI_DIR)/route_gate_bad.log; \
+	    if [ $$status -eq 1 ] && grep -q 'lists no $(DESIGN):routing' $(CI_DIR)/route_gate_bad.log; then \
+	    echo "test-route-gate: the gate failed its bad case, as it must"; \
+	    else echo "test-route-gate: FAIL, the gate did not fail its bad case for its violations"; exit 1; fi
+
+# constraints and taps on the placed design
+ci-early: place
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/$(DESIGN).def --out $(CI_DIR)/early \
+	    | tee $(CI_DIR)/early.log
+	@tail -1 $(CI_DIR)/early.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || { echo "ci: early checks failed"; exit 1; }
