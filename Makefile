@@ -84,7 +84,7 @@ $(PLACE_DIR)/inputs.md5: FORCE | $(PDN_OUT)
 $(PLACE_OUT): $(PLACE_DIR)/inputs.md5
 	STAGE_INPUT=$(PDN_OUT) STAGE_DIR=$(PLACE_DIR) \
 	    $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^scan:' $(PLACE_DIR)/place.log
+	@grep -E '^(scan|place):' $(PLACE_DIR)/place.log
 	@cat $(PLACE_DIR)/$(DESIGN).timing.txt
 
 place: $(PLACE_OUT)

@@ -252,7 +252,10 @@ proc fence {region pattern x0 x1 y0} {
 set rb0_west [expr {$rb_east - 2 * $rf_pitch}]
 fence sync0 $::env(FP_FENCE_SYNC0) [expr {$rb0_west - $halo - $channel}] [expr {$rb0_west - $halo}] \
     [expr {$top0 - 2 * $rf_rise}]
-set p0_east [expr {$half_w + 2 * $rf_pitch}]
-fence sync1 $::env(FP_FENCE_SYNC1) [expr {$p0_east + $halo}] [expr {$p0_east + $channel - $halo}] $base1
+
+# module 1's fence stands on the corner side of the return buffer, between the metadata macro and the first column,
+# because its pick logic talks to the corner quarter, and nets from between the column pairs would cross macro
+# columns on M6 alone
+fence sync1 $::env(FP_FENCE_SYNC1) [expr {$half_w - $channel}] [expr {$half_w - $halo}] $base1
 
 write_checkpoint_files

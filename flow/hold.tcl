@@ -30,6 +30,28 @@ proc crossing_nets {from_clock to_clock} {
     return [dict values $nets]
 }
 
+# list the nets from each input port of the patterns to its registers, for the ports whose hold slack at every
+# corner is at least the margin
+proc input_nets {patterns margin} {
+    set nets {}
+    set ports 0
+    foreach port [get_ports -quiet $patterns] {
+        set slack [get_property $port slack_min]
+        if {$slack eq "" || $slack < $margin} {
+            continue
+        }
+        incr ports
+        foreach pin [concat [list $port] [get_fanout -from $port -flat]] {
+            if {![get_property $pin is_register_clock]} {
+                foreach net [get_nets -quiet -of_objects $pin] {
+                    dict set nets [get_full_name $net] $net
+                }
+            }
+        }
+    }
+    return [list $ports [dict values $nets]]
+}
+
 # repair hold with the delay cells freed, and keep the padding off the bounded crossings that CTS_HOLD_CROSSINGS
 # names: a chain for the ring's 300 ps of hold uncertainty on a net that such a crossing shares would break its bound
 proc repair_hold {margin args} {
@@ -38,10 +60,16 @@ proc repair_hold {margin args} {
         lassign [split $pair :] from to
         lappend kept {*}[crossing_nets $from $to]
     }
+    puts "hold: [llength $kept] nets of bounded crossings kept free of hold cells"
+
+    # keep the rx lane inputs that meet hold free as well, because a delay cell on some bits of a lane and not on
+    # others skews the lane
+    lassign [input_nets $::env(CTS_HOLD_FREE_INPUTS) $margin] ports lane_nets
+    lappend kept {*}$lane_nets
+    puts "hold: [llength $lane_nets] nets of $ports lane inputs with hold margin kept free of hold cells"
     if {[llength $kept]} {
         set_dont_touch $kept
     }
-    puts "hold: [llength $kept] nets of bounded crossings kept free of hold cells"
     unset_dont_use $::env(CTS_HOLD_CELLS)
     repair_timing -hold -hold_margin $margin {*}$args
     if {[llength $kept]} {

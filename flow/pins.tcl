@@ -17,6 +17,22 @@ proc on_track {layer_name value vertical} {
     return [expr {$best / double($::dbu)}]
 }
 
+# move a pin inward by half its depth, since place_pin centres it on the location: its outer end then lies on the
+# edge, and no part of it outside the die or in the notch
+proc flush_inside {port edge layer location} {
+    set box [lindex [[lindex [[$::block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set half_x [expr {([$box xMax] - [$box xMin]) / 2.0 / $::dbu}]
+    set half_y [expr {([$box yMax] - [$box yMin]) / 2.0 / $::dbu}]
+    lassign $location x y
+    switch $edge {
+        west             {set x [expr {$x + $half_x}]}
+        north            {set y [expr {$y - $half_y}]}
+        notch_vertical   {set x [expr {$x - $half_x}]}
+        notch_horizontal {set y [expr {$y + $half_y}]}
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y]
+}
+
 # spread ports evenly over a stretch of an edge, two layers taking turns
 proc spread {ports edge from to layers} {
     set count [llength $ports]
@@ -32,6 +48,7 @@ proc spread {ports edge from to layers} {
             notch_horizontal {set location [list [on_track $layer $along 0] $::half_h]}
         }
         place_pin -pin_name $port -layer $layer -location $location
+        flush_inside $port $edge $layer $location
         set ::placed($port) 1
         incr index
     }

@@ -31,6 +31,43 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 improve_placement
+
+# put each rx lane's capture registers beside their pins, and hold them there: the placer pulls some of them toward
+# the return-buffer macros and leaves others at the pins, which skews a lane by 40 ps
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set die     [$block getDieArea]
+set half_w  [expr {([$die xMin] + [$die xMax]) / 2}]
+set half_h  [expr {([$die yMin] + [$die yMax]) / 2}]
+set inset   [expr {round(($::env(FP_CORE_MARGIN) + $::env(PLACE_LANE_INSET)) * $dbu)}]
+set lane_cells {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^rx([01])_data\[} [$bterm getName] -> module]} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        if {$module == 0} {
+            $inst setLocation [expr {$half_w - $inset - $width}] $pin_y
+        } else {
+            $inst setLocation [expr {$pin_x - $width / 2}] [expr {$half_h + $inset}]
+        }
+        lappend lane_cells $inst
+    }
+}
+detailed_placement
+foreach inst $lane_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "place: [llength $lane_cells] rx capture registers held beside their pins"
+
 check_placement -verbose
 global_connect
 

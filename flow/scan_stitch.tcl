@@ -29,7 +29,32 @@ proc serpentine {items} {
     return $ordered
 }
 
-# name each register's domain by the clocks at its clock pin, with the edge
+# count the inverters between a clock pin and the first cell that is no buffer or inverter, such as the clock mux
+proc clock_inversions {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|CKBUF|HB)} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $inversions
+}
+
+# name each register's domain by the clocks at its clock pin and the edge that it samples on, which an inverter
+# ahead of the pin turns round (the fill-done toggles sample on the inverted rx clock)
 proc domain_of {inst} {
     set master [$inst getMaster]
     foreach mterm [$master getMTerms] {
@@ -42,11 +67,19 @@ proc domain_of {inst} {
             foreach clock [get_property $pin clocks] {
                 lappend names [get_property $clock name]
             }
-            set edge [expr {[string match SDFL* [$master getName]] || [string match DFFL* [$master getName]] ? "fall" : "rise"}]
+            set falling [expr {[string match SDFL* [$master getName]] || [string match DFFL* [$master getName]]}]
+            set inversions [clock_inversions [[$inst findITerm CLK] getNet]]
+            set edge [expr {($falling + $inversions) % 2 ? "fall" : "rise"}]
             return [expr {[llength $names] ? "[join [lsort $names] +]:$edge" : ""}]
         }
     }
     return ""
+}
+proc clock_of {domain} {
+    return [lindex [split $domain :] 0]
+}
+proc falling {inst} {
+    return [string match *:fall $::domain($inst)]
 }
 
 set scan_flops {}
@@ -95,7 +128,8 @@ set first_stages 0
 set unclocked 0
 foreach inst $scan_flops {
     set source [driving_register [[$inst findITerm D] getNet]]
-    set crossing [expr {$source ne "" && [info exists domain($source)] && $domain($source) ne "" && $domain($source) ne $domain($inst)}]
+    set crossing [expr {$source ne "" && [info exists domain($source)] && $domain($source) ne "" &&
+        [clock_of $domain($source)] ne [clock_of $domain($inst)]}]
     if {$crossing || $domain($inst) eq ""} {
         if {$crossing} {
             incr first_stages
@@ -127,20 +161,37 @@ if {[llength $chained] < $chains} {
     error "scan: too few flops to stitch"
 }
 
-# order each domain by location, the domains one after another, then cut the sequence into equal chains
-set domains {}
+# order each clock's rising-edge flops by location and its falling-edge flops after them, so that rising flops feed
+# the falling ones within the clock and the chain leaves them through a lockup latch; the clocks follow one another
 foreach inst $chained {
     lappend members($domain($inst)) $inst
 }
+proc domain_order {a b} {
+    set by_clock [string compare [clock_of $a] [clock_of $b]]
+    return [expr {$by_clock != 0 ? $by_clock : [string compare [string match *:fall $a] [string match *:fall $b]]}]
+}
+set domains [lsort -command domain_order [array names members]]
 set sequence {}
-foreach name [lsort [array names members]] {
-    lappend domains $name
+foreach name $domains {
     set items {}
     foreach inst $members($name) {
         lappend items [list $inst [centre $inst]]
     }
     lappend sequence {*}[serpentine $items]
 }
+
+# cut the sequence into equal chains, but never in front of a falling-edge flop: the scan input changes on the
+# falling edge, and a chain that begins on that edge would race it
+set total [llength $sequence]
+set cuts {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+    set cut [expr {max($chain * $total / $chains, [lindex $cuts end])}]
+    while {$cut < $total && [falling [lindex $sequence $cut]]} {
+        incr cut
+    }
+    lappend cuts $cut
+}
+lappend cuts $total
 
 proc output_net {inst term} {
     set iterm [$inst findITerm $term]
@@ -170,27 +221,36 @@ proc port_net {name} {
     return $net
 }
 
+proc lockup_after {previous source chain} {
+    set latch [odb::dbInst_create $::block $::lockup "scan_lockup_${chain}_$::lockups"]
+    [$latch findITerm D] connect $source
+    [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+    incr ::lockups
+    return $latch
+}
+
 set scan_enable [port_net $::env(SCAN_ENABLE_PORT)]
-set total [llength $sequence]
 set lockups 0
 set report [open $::env(STAGE_DIR)/$::env(DESIGN).scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set first [lindex $cuts $chain]
+    set last  [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
+    if {$last < $first} {
+        error "scan: chain $chain is empty"
+    }
     set previous ""
     set source [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
     set segments {}
     for {set index $first} {$index <= $last} {incr index} {
         set inst [lindex $sequence $index]
 
-        # hold the data for half a cycle in a lockup latch on the launching clock where the domain changes
-        if {$previous ne "" && $domain($previous) ne $domain($inst)} {
-            set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$lockups"]
-            [$latch findITerm D] connect $source
-            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        # hold the data in a lockup latch on the launching flop's clock pin net where the clock changes; behind a
+        # falling-edge flop the latch opens on the next rising edge, which gives back the half cycle that the
+        # falling flops took from the chain
+        if {$previous ne "" && [clock_of $domain($previous)] ne [clock_of $domain($inst)]} {
+            set latch [lockup_after $previous $source $chain]
             set source [output_net $latch Q]
             place_between $latch [centre $previous] [centre $inst]
-            incr lockups
         }
         if {$previous eq "" || $domain($previous) ne $domain($inst)} {
             lappend segments [list $domain($inst) 0]
@@ -201,6 +261,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$inst findITerm SE] connect $scan_enable
         set source [output_net $inst QN]
         set previous $inst
+    }
+
+    # leave a chain that ends on falling-edge flops through a lockup latch too, so that the output changes after
+    # the rising edge like that of every other chain
+    if {[falling $previous]} {
+        set latch [lockup_after $previous $source $chain]
+        set source [output_net $latch Q]
+        place_between $latch [centre $previous] [centre $previous]
     }
 
     # drive the scan output through a buffer from the last flop, in place of the RTL's tie-off

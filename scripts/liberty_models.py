@@ -164,15 +164,16 @@ def model(cell_name, body):
             prefix = "    else " if branches else "    "
             lines.append(f"{prefix}{state} <= {expression(attributes['next_state'], names)};")
         else:
-            # a latch settles in the same step as its enable, so that a clock edge and the data behind it never race
+            # a latch updates after the flops of the same edge have sampled, like a flop: a lockup latch behind a
+            # falling-edge flop opens on the edge on which the next flop samples it, and must pass on nothing then
             enable = expression(attributes["enable"], names)
             data = expression(attributes["data_in"], names)
             lines.append("  always @(*)")
             if clear:
-                lines.append(f"    if ({clear}) {state} = 1'b0;")
-                lines.append(f"    else if ({enable}) {state} = {data};")
+                lines.append(f"    if ({clear}) {state} <= 1'b0;")
+                lines.append(f"    else if ({enable}) {state} <= {data};")
             else:
-                lines.append(f"    if ({enable}) {state} = {data};")
+                lines.append(f"    if ({enable}) {state} <= {data};")
 
     for name in outputs:
         function = pins[name].get("function")
