@@ -29,7 +29,7 @@ test-route-gate:
 	@$(PYTHON) scripts/check_route_gate.py --route tests/cases/route_gate_violations.route.txt \
 	    --timing tests/cases/route_gate.timing.txt --pending tests/cases/route_gate_no_routing.pending \
 	    > $(CI_DIR)/route_gate_bad.log 2>&1; status=$$?; cat $(CI_DIR)/route_gate_bad.log; \
-	    if [ $$status -eq 1 ] && grep -q 'lists no $(DESIGN):routing' $(CI_DIR)/route_gate_bad.log; then \
+	    if [ $$status -eq 1 ] && grep -q 'has no route_markers row' $(CI_DIR)/route_gate_bad.log; then \
 	    echo "test-route-gate: the gate failed its bad case, as it must"; \
 	    else echo "test-route-gate: FAIL, the gate did not fail its bad case for its violations"; exit 1; fi
 

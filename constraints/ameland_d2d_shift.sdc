@@ -20,6 +20,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high because this mode only shifts the chains and the clock gates pass every edge.
 set_case_analysis 1 [get_ports scan_en]
 
+# Reset pins
+# Hold every reset pin inactive while the chains shift, as the test program does. With scan_en high every scan flop takes SI, so a reset reaches no register that shifts, and the resets' own timing is checked in the functional mode.
+set_case_analysis 1 [get_ports {core_rst_n tx_rst_n rx0_rst_n rx1_rst_n ring_rst_n}]
+
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -7,14 +7,26 @@ import sys
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     with open(path) as handle:
         for line in handle:
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            keys.add(line.split()[0])
-    return keys
+            fields = line.split(None, 1)
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
+def allowed_markers(rows):
+    # the route_markers row gives the most router markers that may stand, as its first number
+    reason = rows.get("route_markers")
+    if reason is None:
+        return None
+    match = re.search(r"[0-9][0-9,]*", reason)
+    if not match:
+        sys.exit("route gate: FAIL, the route_markers row of the pending list gives no count")
+    return int(match.group(0).replace(",", ""))
 
 
 def read_route_summary(path):
@@ -70,8 +82,11 @@ def main():
         sys.exit(f"route gate: FAIL, {args.route} has no detailed route count")
     violations = int(counts[drc_keys[-1]])
     print(f"route gate: {violations} router violations ({drc_keys[-1]})")
-    if violations and f"{args.design}:routing" not in pending:
-        failures.append(f"{violations} router violations, and signoff/pending lists no {args.design}:routing")
+    allowed = allowed_markers(pending)
+    if violations and allowed is None:
+        failures.append(f"{violations} router violations, and signoff/pending has no route_markers row")
+    elif violations > (allowed or 0):
+        failures.append(f"{violations} router violations, more than the {allowed} that signoff/pending lists")
 
     overflow = int(counts.get("global route overflow", -1))
     if overflow < 0:
