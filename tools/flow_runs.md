@@ -1,0 +1,299 @@
+# Flow run records, with the tools' own report lines
+
+Runs of `make synth floorplan pdn place` in /work/main, 8 threads, on 2026-12-23. Build output in build/ (/var/cache).
+
+## Run 1: polygon die area
+
+Cause: the outline is a square with its south-east quarter notched out, and it was open whether the database and the router take a polygon die.
+
+Result: they do. `initialize_floorplan -die_area {6 points} -core_area {6 points}` gives polygon-aware rows (IFP-1002, rows only in the L), the DEF carries a six-point DIEAREA, OpenROAD's read_def reads it (getDieAreaPolygon), pdngen draws no strap in the notch, and signoff's early placement check reads the DEF (taps judged on all 103,020 cells, PASS). As a safeguard for steps that work on the bounding box, the floorplan also puts a placement blockage over the notch and a routing obstruction on every layer from 0.5 um off the notch edges (at 0 um the obstruction touched the notch pins, PPL-0217).
+
+Unchecked: detailed routing and DRC near the notch edges (later stage); the router's help says pins on a polygon's inner edges are marked by check_drc.
+
+## Run 2: first synthesis of the real RTL
+
+| Run | RTL time | Cells | Registers | Area incl. macros (um2) | SLVT share |
+|---|---|---|---|---|---|
+| first | 21:58 | 88,659 | 19,915 | 20,441.7 | 6.8% |
+| latest | 22:18 | 89,687 | 20,299 | 20,594.5 | (19.7% after placement) |
+
+Synthesis takes 10 to 30 s at 8 threads. The RTL changed several times during these runs, so numbers move by about 1%. The worst path that synthesis reports (-134 ps on tx0_fwd_clk) is the lane output against the forwarded clock with ideal clocks, which only the clock tree settles.
+
+## Run 3: outline size
+
+The box side follows from the netlist's area by query, each flop counted at its scan twin's area, for 63% of cells, taps and macros over the L core, rounded up to 0.54 um (two rows): 13,944 um2 of cells and 8,134 um2 of macros gave 219.78 um; the latest RTL (14,125 um2) gives 220.86 x 220.86 um, L core 35,635 um2. Utilization at the floorplan is 63.0%; after placement and repair it is 67.9%.
+
+## Run 4: scan swap
+
+`dbInst swapMaster` refuses DFFHQNx1 to SDFHx1 (ODB-0045 termSize, the twin has two more pins). The swap script creates the twin under a temporary name, moves CLK, D and QN over, destroys the flop and takes its name. 20,277 flops swapped; 314 instances without a twin kept (reset synchronizer flops DFFASRHQNx1, clock gates, macros).
+
+## Run 5: first placement of the real netlist, metadata macro of module 1
+
+| Run | Netlist | core_clk WNS (ps, SS) | core_clk TNS (ps) |
+|---|---|---|---|
+| META1 at the east edge | 88,659 cells | -107.1 | -11,531 |
+| META1 at the arm's inner end | later RTL, 90,782 cells | +26.5 | 0 |
+
+The worst paths ran from the module 1 metadata macro (then at the far east edge) and from the return pick logic to the return-buffer and metadata addresses, about 20 logic levels. The macro moved to the arm's inner end next to the corner quarter, pins west. The RTL changed between the two runs, so the gain is not the move's alone.
+
+## Run 6: fences for the toggles, synchronizers and pick registers (R12)
+
+Without guidance the placer put module 1's 64 fill toggles at x 47 to 56, y 200 to 211 um, in the corner quarter near the return register, 150 um from module 1's lanes and return buffer. Soft guides are not available: a region that holds cells is closed to all others (GPL-9040), and regions covering the whole L left no rows for ungrouped logic (GPL-0301). So only the registers of `link[m].u_unpacker.fill_toggle` and `u_return.part[m]` (649 per module, 237 um2) are fenced, at half density, beside each return buffer (module 0 west of its return-buffer pair, module 1 in the cell channel between its first two pairs).
+
+| Same netlist (89,687 cells) | no fences | fences |
+|---|---|---|
+| core_clk WNS / TNS at SS (ps) | -42.0 / -667 | -26.1 / -527 |
+| module 1 fill toggles (x, y um) | in the corner quarter | 128 to 141, 127 to 130 |
+| module 1 toggle synchronizers | 157 to 213 (y) | 129 to 153 (y), beside the toggles |
+
+Unchecked: the rx-to-core insertion difference itself, which needs the clock tree.
+
+## Run 7: scan chain order
+
+The first stitch sorted by stripe and then, stably, by x, so the sequence ran west to east over the whole height instead of stripe by stripe. With the sort keys in the right order each chain covers a compact band. Same netlist as run 6:
+
+| | sort by x | stripes |
+|---|---|---|
+| incremental global placement after stitching | 26.6 s | 3.9 s |
+| core_clk WNS / TNS at SS (ps) | -26.1 / -527 | +7.4 / 0 |
+| chains, lengths | 16, 1,255 to 1,256 | 16, 1,255 to 1,256 |
+
+## Run 8: placed design with the latest RTL (89,687 cells)
+
+`make place` end to end: synthesis 15 s, floorplan 3 s, power grid 2 s, placement 40 to 80 s (first global placement 14 s, repair_timing 12 s). Peak memory 2 GB.
+
+| Corner | Check | Clock | WNS (ps) | TNS (ps) | Ends |
+|---|---|---|---|---|---|
+| SS | setup | core_clk | 7.4 | 0 | 39,810 |
+| SS | setup | tx_clk | 160.7 | 0 | 2,008 |
+| SS | setup | rx0_clk | 136.7 | 0 | 1,262 |
+| SS | setup | rx1_clk | 102.2 | 0 | 1,261 |
+| SS | setup | tx0_fwd_clk / tx1_fwd_clk | 19.8 / 18.5 | 0 | 256 each |
+| SS | setup | ring_clk | 4,608 | 0 | 246 |
+| FF | hold | core_clk | -14.7 | -6,689 | |
+| FF | hold | tx_clk, rx0_clk, rx1_clk | 11.1, 13.5, 13.3 | 0 | |
+| FF | hold | ring_clk | -279.0 | -64,520 | |
+
+Clocks are ideal and hold is not repaired at placement, since skew is unknown until the tree. The ring_clk hold misses are scan-in (SI) pins in the functional mode: the 300 ps hold uncertainty applies to SI arcs, which the kit's flops time whatever SE holds; the functional constraints should cut them (scan_en is held at 0 there). With earlier RTL the failing core_clk setup paths were the return pick into the return-buffer and metadata addresses (about 20 levels), the send queue into the entry FIFO, and the metadata macro's critical-half bit into ret_data; they now meet by 7 ps, which leaves no margin for the tree.
+
+| Region | Core (um2) | Cells (um2) | Macros (um2) | Utilization |
+|---|---|---|---|---|
+| corner (north-west) | 11,956 | 6,760 | 254 | 58.7% |
+| module 0 arm | 11,839 | 4,230 | 3,901 | 68.7% |
+| module 1 arm | 11,839 | 4,085 | 3,979 | 68.1% |
+| L | 35,635 | 15,075 | 8,134 | 65.1% |
+
+SLVT is 13.2% of cells (LVT 26.6%, RVT 60.1%). Floorplan and scan checks pass: 16 chains of 1,255 to 1,256 flops, 4 lockup latches, 182 synchronizer first stages left out of the chains, scan enable tree with fanout 32 at most. Each check was also seen to fail on its bad case in tests/cases/. signoff's early run on the placed DEF: lock, placement (taps), constrained, exceptions and sdc pass, SIGNOFF PARTIAL, 4 min 20 s.
+
+# Flow run records (clock tree, routing, final views)
+
+Runs of `make cts route finish` in /work/main, 8 threads, 2026-12-23 from 22:40. Synthesis and placement reran at every stamp change, because the RTL (ENTRIES = 60, then further edits by the RTL owners) and tools/tools.mk changed during these runs: 85,077, then 84,595 and 84,601 synthesized cells. Figures of different runs therefore differ by a little more than the change under test.
+
+## Run 9: macro clock pins hung on the register trees
+
+Cause: the first tree build took the 54 macro clock pins that share a net with registers (write-combine read and write ports, return-buffer read ports, metadata) off the trees and hung each on the nearest leaf net after the build. Module 1's write-combine macros stand 60 to 90 um from any tx register, so all nine were hung on one tx leaf at up to 66 um, and core leaves near the module 0 arm took several macros each.
+
+| | direct on the nearest leaf net | own buffer, fed from the nearest leaf buffer's input net |
+|---|---|---|
+| tx_clk latency at link[1].u_wcb.u_mask_ram rclk (SS) | 606.5 ps (registers 173 to 185) | 200.9 ps (registers 179 to 204) |
+| core_clk latency at u_intake.s1_wr_addr (SS) | 370 ps | 258 to 288 for all registers |
+| hold WNS after repair (FF) | -372 ps at link[1].u_wcb.u_mask_ram raddr_in[0] | see run 10 |
+
+Fix: each hung macro pin gets a buffer of the leaf buffer's size beside it, fed from the net that feeds the nearest leaf buffer, so that the pin sits at the registers' level without loading their leaf. The forwarded-clock inverters first got the same treatment, which put tx0_fwd_clk 58 ps ahead of the lane registers at global route (setup -27.7 ps on tx0_data); they now hang directly on the lane registers' leaf net (an INVx2 pin), as the plan asks, and meet by +2 to +19 ps. Macro latencies still spread from 190 to 285 ps on core_clk, against 264 to 295 for its registers (unchecked beyond the timing that it gives).
+
+## Run 10: hold repair after the tree
+
+Cause: with setup repaired first, hold repair stalled ("RSZ-9481 The rows are packed where 3354 fixes of hold want their cells", every pass taken back for the setup it cost), and it used no delay cell although they were freed with unset_dont_use: laypnr takes them only under set_hold_only (now in tools/pnr_setup.tcl). The fabric inputs need 45 to 75 ps of padding each (input minimum delay 0 against the mean arrival, intake registers up to 45 ps after it, 5% derates), and the ring's 300 ps hold uncertainty needs chains of 7 to 9 HB4xp67 at SS (about 120 ps each there).
+
+Fix: hold first, with -allow_setup_violations, then setup, then hold again, with the RVT delay cells (CTS_HOLD_CELLS) reserved for hold. That cleared hold (FF core_clk +9.8 ps) but broke the bounded core-to-ring crossings by 338 to 348 ps: the chains landed on the ring counters' last nets (u_ring.wcb_discards, fill_drops, link_downs), which the 677.9 ps set_max_delay from core_clk shares. The hold repair now keeps the nets of core_clk-to-ring_clk paths dont_touch (flow/hold.tcl, 195 to 259 nets), and pads by hand the one end it then leaves (u_ring.fill_drops[7], -242 ps, 15 to 16 HB4xp67 before the last free cell input).
+
+| After the tree stage | setup first | hold first, crossings free | + crossings kept, hand padding |
+|---|---|---|---|
+| core_clk setup WNS SS | 7.5 ps | -38.4 (parity) | +1.9 ps |
+| crossing (path delay) setup WNS SS | -348.6 | -338.6 | +4.6 ps |
+| core_clk hold WNS SS / FF | -74.1 / -51.5 | +13.4 / +9.8 | +19.8 / +7.7 |
+| ring_clk hold WNS FF | -252.9 | +10.2 | +11.9 |
+| hold cells | 2,008 buffers | 6,260 HB | 6,189 HB |
+
+Clock trees (final run 12, SS, registers only, mean of early and late arrival):
+
+| Tree | Sinks | Insertion min / mean / max (ps) | Spread (ps) |
+|---|---|---|---|
+| core_clk | 17,585 | 264.4 / 276.7 / 295.0 | 30.6 |
+| tx_clk | 964 | 179.9 / 193.5 / 212.0 | 32.1 |
+| rx0_clk | 352 | 188.1 / 193.6 / 197.3 | 9.2 |
+| rx1_clk | 352 | 184.4 / 195.7 / 201.2 | 16.8 |
+| ring_clk | 129 | 82.4 / 90.0 / 90.7 | 8.3 |
+
+R12 (rx insertion at each toggle less core insertion at its first synchronizer stage), worst pair: module 0 -79.7 ps, module 1 -81.0 ps at SS, -58.5 and -51.4 ps at FF, so the rx trees reach the toggles well before the core tree reaches the synchronizers. The clock-pin slew at typical was not measured (no TT view is loaded in the flow); the tree was built with -max_slew 60 at SS.
+
+## Run 11: first global route, stopped before detailed routing
+
+Global route ended with no overflow, but laypnr reports 10.8 to 12% of the die asking for more than detailed routing can fill, up to 126 to 146% near (108.3, 168 to 175) um, the west edge of module 1's first return-buffer column. Setup at global route was far off:
+
+| core_clk setup SS | WNS | TNS |
+|---|---|---|
+| tree stage (placement estimate) | -6.7 ps | -6.7 ps |
+| global route | -211.7 ps | -23,798 ps |
+| after repair on the global routes | -166.7 ps | -4,286 ps |
+
+Cause: the worst paths run between module 1's pick registers, fenced in the channel between the first two return-buffer column pairs, and the pick logic and return engine in the corner quarter. Their nets cross two macro columns, whose M1 to M4 are blocked, on M6 alone, and detour: the AO32x1 output _138467_/Y (21 um apart) has 3.6 fF at placement and 17.2 fF at global route, slew 231 ps. The core tree's latency at module 1's registers also rose from at most 295 to 357 to 375 ps at global route. The repair was held back by the core-to-ring crossing (-380 ps), which laypnr took as the measure of the whole clock ("RSZ-9962 The miss is over 4 % of the period, so it was not closed").
+
+Fix in the flow: crossing nets kept free of hold cells (run 10), and set_opt_config -close_reachable 1 in tools/pnr_setup.tcl. The cause itself is in the floorplan (see open points in the report).
+
+## Run 12: first detailed route
+
+With the hold and repair changes of runs 10 and 11, setup after repair at global route read -69.7 ps in one run and -109.7 ps in the next (the tree stage differed by 16 hand-placed delay cells, and the global routes of the congested area move a lot between runs). The run at -109.7 ps was routed in detail with the stop bar given as -200 on the command line, to see how far the global-route estimate is from the extracted wires.
+
+| core_clk setup at SS | WNS (ps) | TNS (ps) |
+|---|---|---|
+| global route, after repair | -109.7 | -2,134 |
+| detailed route, extracted | -57.0 | -324 |
+
+Extraction read 53 ps better than the global routes, so ROUTE_STOP_SLACK is now -150 ps, and it no longer sits in the route stage's stamp, because it only gates the stage. Detailed routing took 6 min 39 s (8 threads, 4.5 GB) and went from 22,906 to 35 violations in eight rounds, then ended with 1,085: "DRT-9950 1032 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: rx0_clk). No wire mends them." Every pin on the notch edges is placed with its centre on the edge (flow/pins.tcl, place_pin -location is the pin's centre), so half of each 84 nm pin lies in the notch. The west and north pins stick out of the die the same way (GRT-0036 for 978 ports). The other 53 markers (corner spacing, end-of-line keep-out and cut spacing on M3 to M6) lie at x 110 to 130 um, y 120 to 170 um, the crowded west side of module 1's return buffer. A second detailed_route call ran no round ("1085 violations are left after 0 rounds").
+
+Other findings on the extracted wires: rx1_clk setup -47.5 ps on the return buffer's write address (link[1].u_unpacker.rb_wr_index[3] drives the eight RB1 macros through one BUFx6f, 117 fF, 589 ps slew at waddr_in[3]; the macros' Liberty sets no slew limit, so repair_design did not see it), and 12 slew violations at the library's 320 ps. Fill first failed ("DPL-0050 No fillers found for RVTN"): each threshold voltage's rows take their own fill cells, so ROUTE_FILL_CELLS now names the L, R and SL fillers. The stage now repairs once on the extracted wires and routes the changed nets again before fill.
+
+## Run 13: repair on the extracted wires, routed database and final views
+
+`make final` with ROUTE_STOP_SLACK = -150: the same tree-stage database as run 12, so global routing and its repair repeated run 12 exactly (-109.7 ps). After the first detailed route the stage extracts, repairs setup, hold and slew once (global_route -start_incremental / -end_incremental around repair_design, repair_timing and the hold repair), and routes again (33 s, three rounds).
+
+| Extracted, SS setup / FF hold (ps) | first detailed route | after the repair on extracted wires |
+|---|---|---|
+| core_clk setup WNS / TNS | -57.0 / -324 | +1.3 / 0 |
+| rx1_clk setup WNS | -47.5 | +22.1 |
+| tx0_fwd_clk / tx1_fwd_clk setup WNS | +3.5 / +7.1 | +3.5 / +7.1 |
+| crossings (path delay) setup WNS | +40.3 | +40.7 |
+| hold WNS, worst clock (core_clk, FF) | +4.5 | +4.5 |
+| router violations | 1,085 (1,032 at the notch pins) | 1,204 (1,032 at the notch pins) |
+
+Routed clock trees at SS (registers, mean of early and late arrival): core_clk 258.5 / 274.3 / 302.8 ps (min / mean / max), spread 44.3 ps; tx_clk 182.9 / 195.8 / 216.1; rx0_clk 184.2 / 188.5 / 193.8; rx1_clk 190.3 / 199.7 / 206.8; ring_clk 65.6 / 73.5 / 74.2. R12 worst gap -82.3 ps (module 0) and -80.4 ps (module 1) at SS, -62.1 and -50.4 ps at FF. Global route overflow 0; antenna violations 0 (the ASAP7 technology LEF has no antenna rules, so the check is empty). 105,106 cells without fill and taps, 9,441 of them HB delay cells for hold; cell and macro area 23,438 um2, 68.1% of the L (corner 64.4%, arms 69.7% and 70.3%); SLVT 12.0% of cells. Wire 1,105,537 um.
+
+The 172 router markers outside the notch pins (shorts and end-of-line spacing on M5 and M6, cut spacing on V5 and V6) lie at x 100 to 130 um, y 110 to 170 um, where the global routes ask 145% of what detailed routing can fill. The repair's new buffers there raised them from 53 to 172.
+
+Final views: build/final/ameland_d2d.def and .v (fill cells left out of the netlist), ameland_d2d.gds (180 MB, one top cell, 265 kit cells, the two macro masters kept as empty cells, since they have no layout; 2,028 top-level pin shapes on the kit's pin datatype 251 and copied to the drawn datatype 0, the ASAP7 counterparts of the 16 and 20 that the notes give for sky130), doc/layout.png (800 px) and build/final/ameland_d2d.png (2400 px), both drawn by OpenROAD from the final DEF without supply straps, fill and M5 to M7. The GDS's bounding box runs from -0.042 to 217.122 um, because of the pins that stick out (run 12).
+
+Unchecked: signoff was not run on these views (no drc, lvs, routing or slack check), the clock-pin slew at typical (no TT view in the flow), the shift mode (the flow times the functional SDC only), the forwarded-clock skew and the lane table.
+
+## Run 14: notch pins moved inside the die (scratch copy, not in the repository)
+
+To test the cause of the 1,032 markers, a copy of the repository in /tmp placed every pin half its length (42 nm on M4 and M5, 35 nm on M6 and M7) inside the die in its own flow/pins.tcl and ran the flow to routing. GRT-0036 (pins outside the die) disappeared, but the router then reported "DRT-9950 2064 violations lie between ports or fixed metal and a notch of the die", two a pin: laypnr counts the notch as an obstruction, and a pin that touches it breaks spacing to it (its place_pins help says the same: "Pins also go to the inner edges of a polygon die, where check_drc marks them"). That run had no other router marker (global route -135.5 ps after repair).
+
+OpenROAD's own checker (drt::check_drc on build/final/ameland_d2d.def, 2 min) marks none of the notch pins, but 1,318 other markers spread over the whole die, mostly end-of-line keep-out and spacing on M2 and M3 (416 Lef58EolKeepOut on M3, 111 on M2, 109 metal spacing on M3), which laypnr's checker does not report. Which of the two checkers signoff's routing item follows, and how many of OpenROAD's markers are the false ones at its tile edges that signoff leaves out, was not checked.
+
+| Router markers | pins centred on the edges (run 13) | pins inside, touching the notch (run 14) |
+|---|---|---|
+| laypnr, at the notch | 1,032 | 2,064 |
+| laypnr, elsewhere | 172 | 0 |
+| GRT-0036 ports outside the die | 978 | 0 |
+| OpenROAD drt::check_drc | 1,318, none at the notch | not run |
+
+## Run 15: final views with the committed scripts
+
+`make final` after the last script edits (comments, the no-op second detailed_route call taken out, the clock-pin slew column), from the same placement. Stages: tree 2 min, routing 9 min (detailed route 6 min 40 s and 33 s), final views 1 min 50 s.
+
+| Extracted | SS setup WNS (ps) | FF hold WNS (ps) |
+|---|---|---|
+| core_clk | +0.9 | +4.5 |
+| tx_clk | +96.6 | +10.2 |
+| rx0_clk / rx1_clk | +80.9 / +20.9 | +11.1 / +11.9 |
+| tx0_fwd_clk / tx1_fwd_clk | +3.4 / +7.0 | +149.8 / +149.7 |
+| ring_clk | +3,700 | +18.1 |
+| crossings (path delay) / asynchronous | +38.6 / +135.3 | |
+
+TNS is 0 in every group at both corners. Router markers 1,061 (1,032 at the notch pins, 29 elsewhere), overflow 0. Clock-pin slew (register and macro clock pins, extracted): at SS core_clk 69.3, tx_clk 57.5, rx0_clk 59.7, rx1_clk 64.2, ring_clk 24.9 ps (26 core pins behind u_hazard.part[1].entry[13]'s clock gate and 80 rx1 pins over 60 ps); at TT, read in a separate session with the TT Liberty, 54.2, 43.1, 41.8, 44.5 and 18.5 ps, so signoff's 60 ps limit at typical holds at the clock pins. The tree was built with -max_slew 60, which routing overshoots by up to 9 ps at SS; a build at 50 ps was not tried.
+
+# Flow run records (scan edges, pins, hold on the lanes, module 1 fence)
+
+Runs of `make BUILD=/var/cache/ameland_d2d/build_r3 THREADS=6` (4 threads where a sign-off check ran beside it), 2026-12-24 from 00:30, with the changed SDC (core to ring bound one ring period, no hold into the ring's SI pins in func). Synthesis gave 85,108 cells and 19,378 registers. Sign-off's routing item was run with a scratch copy of signoff/ameland_d2d.toml in /tmp/r3 that includes the locked limits by path and points [files] at the build folder: `signoff run /tmp/r3/runNN.toml --only routing --out /tmp/r3/...`.
+
+## Run 16: falling-edge scan group, pins inside the die, lane inputs kept free of hold cells
+
+Scan. The stitcher named a register's edge by its master alone (SDFL or DFFL), so the 128 fill-done toggles, which are SDFH flops on the output of u_toggle_clock.u_inv, counted as rising-edge rx flops and were sorted by location among them. Each rising-falling-rising hop in a chain takes one shift cycle instead of two, so chains 14 and 15 were short by the number of such runs. flow/scan_stitch.tcl now counts the inverters between each clock pin and the clock mux, names the domain `clock:rise` or `clock:fall`, stitches each clock's falling flops after its rising ones, puts a lockup latch on the launching flop's clock net wherever the clock changes (so after a falling group the latch opens on the next rising edge and gives back the half cycle), never starts a chain on a falling flop, and still tests synchronizer first stages by clock alone. scripts/scan_sim.py now accepts falling segments. The first try failed in chain 15 by one cycle (`its output follows the input after 1198 cycles, not 1199`): the latch models of scripts/liberty_models.py updated with a blocking assignment, so a latch that opens on the edge on which the next flop samples it raced that flop in the zero-delay simulation. The latch models now update like the flop models, after every register of the edge has sampled.
+
+    chain 14: 1198 flops, segments core_clk:rise 645, ring_clk:rise 122, rx0_clk:rise 281, rx0_clk:fall 64, rx1_clk:rise 86
+    chain 15: 1199 flops, segments rx1_clk:rise 195, rx1_clk:fall 64, tx_clk:rise 940
+    SCAN PASS 4106 bits checked through 16 chains
+
+Pins. place_pin centres a pin on its location, so flow/pins.tcl now moves each pin inward by half its depth after placing it: the pins lie wholly inside the die and flush with their edge (rx0_clk: M4 box -42 to 42 at x 108.498, the notch edge being 108.540). GRT-0036 is gone. The router then reports `DRT-9950 2064 violations lie between ports or fixed metal and a notch of the die`, two for each notch pin, as in run 14.
+
+Hold on the lanes. In run 15 the route stage's hold repair put HB1, HB2 or HB3 cells on every one of the 512 rx data nets (365, 125 and 22), which spread a lane's data delay by up to 54.6 ps, although the lanes have over 130 ps of hold margin. flow/hold.tcl now keeps the nets from each port of CTS_HOLD_FREE_INPUTS (rx0_data*, rx1_data*) to its register dont_touch during hold repair wherever the port's hold slack is at least the margin (`hold: 512 nets of 512 lane inputs with hold margin kept free of hold cells`). No delay cell is left on an rx data net.
+
+Sign-off's routing item on run 15's DEF and on this run's DEF: no marker at the notch pins in either, and `inside` passes. The markers that remain all lie in module 1's fence channel at x 124 to 139 um, y 156 to 172 um, and the router reports the same ones (46 in this run). A bare drt::check_drc on run 13's final DEF (run 14) marked 1,318, but sign-off repeats it over strips at two tile sizes (17 and 21 um) and drops what only one of them shows. Its 17 um strips alone read 93, 80, 59 and 59 markers (mostly Lef58EolKeepOut on M3 and M2, along x 18.995 um and similar tile lines), the 21 um strips 6 to 85, and the result is 32 rule markers on run 15's DEF. So those 1,318 are tile-edge markers of the bare command. The router does not fail at these rules, and no stand-in is needed.
+
+| Routing, markers | run 15 (pins centred on the edges) | run 16 (pins inside, flush) |
+|---|---|---|
+| router, at the notch pins | 1,032 | 2,064 |
+| router, elsewhere | 29 | 46 |
+| sign-off's routing item, rules | 32 (M6) | 51 (M3, M5, M6) |
+| sign-off's routing item, shorts | 19 | 30 |
+| sign-off, at the notch pins | 0 | 0 |
+
+| Extracted, ps | SS setup WNS / TNS | FF hold WNS |
+|---|---|---|
+| core_clk | -22.7 / -244.6 | -0.8 |
+| rx0_clk / rx1_clk | +79.5 / +30.6 | +10.8 / +11.4 |
+| tx0_fwd_clk / tx1_fwd_clk | +3.4 / +3.7 | +148.7 / +146.6 |
+| crossings (path delay) | +31.3 | |
+
+Global route: setup -139.1 ps before repair and -134.3 after, tightest area 130% at (108.3, 157.3) um, 14.7% of the die above 100%. Detailed routing took 745 s and 122 s. Lane table (extracted with the faults allowed, so provisional): rx skew up to 30.1 ps (module 0 lane 0, outside by 0.1 ps), rx hold at least 78.8 ps (SS) and 182.5 ps (FF), tx skew up to 33.1 ps in two lanes.
+
+## Run 17: module 1's fence on the corner side of the return buffer
+
+Cause: module 1's toggles, synchronizers and pick registers were fenced in the channel between the return buffer's first and second column pairs (x 125 to 139 um). Their nets to the return engine in the corner cross the first column pair, whose M1 to M4 are blocked, on M6, which is where the congestion, the worst paths (u_return.part[1].cand and last_pick) and every router marker outside the notch lay. flow/floorplan.tcl now puts the fence between module 1's metadata macro and the first column, x 92.5 to 107.5 um from y 127.6 um (`fence sync1 holds 625 registers of 227.8 um2 in 15.0 x 30.5 um`).
+
+| | run 16 | run 17 |
+|---|---|---|
+| global route, tightest area | 130% at (108.3, 157.3) | 124% at (108.3, 144.8) |
+| global route, die above 100% | 14.7% | 13.9% |
+| core_clk setup at global route, before / after repair | -139.1 / -134.3 ps | -99.8 / 0.0 ps |
+| TNS before repair | -34,417 ps | -9,965 ps |
+| detailed route | 745 s | 178 s |
+| router markers | 2,110 (2,064 at the notch) | 2,064 (all at the notch) |
+| sign-off's routing item | FAIL, 51 rule markers, 30 shorts | PASS, 6 of 6 items |
+| R12 worst gap at the tree stage, SS, module 0 / 1 | -80.6 / -38.2 ps | -115.3 / -77.1 ps |
+
+| Extracted, ps | SS setup WNS | FF hold WNS |
+|---|---|---|
+| core_clk | +9.1 | +5.7 |
+| tx_clk | +99.4 | +9.7 |
+| rx0_clk / rx1_clk | +110.9 / +67.9 | +12.0 / +11.9 |
+| tx0_fwd_clk / tx1_fwd_clk | +5.4 / +6.4 | +138.1 / +149.7 |
+| ring_clk | +3,702 | +10.6 |
+| crossings (path delay) / asynchronous | +35.2 / +407.8 | |
+
+TNS is 0 in every group at both corners. Routed trees at SS: core_clk 243.7 / 264.8 / 296.7 ps (min / mean / max), spread 53.0 ps; tx_clk spread 75.7 ps (max 254.4); clock-pin slew at SS 70.1 ps on core_clk (the TT reading was not taken). 8,742 HB cells, area 23,305 um2.
+
+So the router's 2,064 notch markers are false by sign-off's checker: the same DEF passes every routing item there, `inside` included. This is a fault of the router's own check (its place_pins help says as much of pins on the inner edges of a polygon die), to be listed as a tool row.
+
+The lane table now failed in 9 lanes: rx module 0 lanes 5 and 6 (skew up to 40.3 ps at SS) and 7 tx lanes (up to 44.6 ps). The rx skew came from placement alone: in module 0 the placer left most capture registers 37 to 55 um from their pins, near the return-buffer macros that they feed, and a few at 12 um.
+
+## Run 18: lane registers held at their pins (taken back)
+
+flow/place.tcl moved every capture register, tx lane register and tx output driver next to its pin after the placement repairs, legalized and set them FIRM (1,525 cells). The rx lanes came within 7.9 ps, but the tx side and the trees broke: at the tree stage core_clk insertion reached 394 ps with a spread of 105.8 ps (SS), and on the extracted wires core_clk setup read -172.2 ps, tx0_fwd_clk -43.7 ps and tx skew up to 128.9 ps. The tx half was taken out again.
+
+## Run 19: rx capture registers held at their pins
+
+flow/place.tcl now moves only the 512 rx capture registers, each to the row of its pin and PLACE_LANE_INSET (2 um) inside the core edge, legalizes and sets them FIRM (`place: 512 rx capture registers held beside their pins`). They lie 1.5 to 6.5 um from their pins, against 4 to 55 um in run 17. `make route` from the placement took 8 min 33 s at 6 threads (detailed route 184 s and 171 s), and `make final` 1 min 56 s more at 3 threads.
+
+| | run 16 | run 17 | run 19 |
+|---|---|---|---|
+| core_clk setup at global route, before / after repair (ps) | -139.1 / -134.3 | -99.8 / 0.0 | -45.9 / +0.7 |
+| router markers (all at the notch) | 2,110 (2,064) | 2,064 (2,064) | 2,064 (2,064) |
+| rx lane skew, worst, SS / FF (ps) | 30.1 / 16.9 | 40.3 / 30.6 | 6.2 / 6.2 |
+| rx lane hold, least, SS / FF (ps) | 78.8 / 182.5 | 131.2 / 209.7 | 109.1 / 198.2 |
+| tx lane skew, worst, SS / FF (ps) | 33.1 / 15.8 | 44.6 / 21.7 | 49.1 / 25.9 |
+| lanes outside their budget | 3 | 9 | 5 (all tx) |
+
+| Extracted, ps | SS setup WNS | FF hold WNS |
+|---|---|---|
+| core_clk | +8.9 | +3.9 |
+| tx_clk | +87.4 | +8.7 |
+| rx0_clk / rx1_clk | +105.2 / +61.5 | +11.9 / +12.4 |
+| tx0_fwd_clk / tx1_fwd_clk | +7.0 / +5.3 | +143.4 / +149.9 |
+| ring_clk | +3,713 | +11.3 |
+| crossings (path delay) / asynchronous | +53.2 / +424.5 | |
+
+TNS is 0 in every group at both corners. Routed trees at SS: core_clk 250.3 / 268.6 / 297.5 ps, spread 47.2 ps; tx_clk spread 36.6 ps; rx0_clk 169.7 to 180.8 ps; rx1_clk 198.2 to 216.4 ps. 8,980 HB cells, cell and macro area 23,400 um2. Sign-off's routing item on the routed DEF: PASS, 6 of 6 items, wire 1,115,900 um, while the router reports its 2,064 notch markers. Extraction now runs without faults allowed. The GDS's bounding box is 0 to 217.08 um. `make scan-sim` on the final netlist: `SCAN PASS 4106 bits checked through 16 chains`.
+
+Open: five tx lanes (module 0 lanes 8 and 15, module 1 lanes 4, 5 and 7) spread their data against the forwarded clock by 31 to 49 ps at SS, from the placement of their lane registers and output drivers. Holding those at the pins (run 18) broke the trees, so they need a gentler constraint. In a capture cycle one bit is still lost at each rise-to-fall step of a chain (chains 14 and 15): the last rising flop's captured bit is overwritten on the first shift edge before the first falling flop samples it, unless scan_en rises before the capture's falling edge, which then loses the falling flop's own bit. The scan simulation shifts only and does not show this. Unchecked: shift-mode timing of the new lockup latches (the flow times func only), the clock-pin slew at typical, and sign-off items other than routing.
