@@ -5,6 +5,7 @@ include flow/settings.mk
 include model/model.mk
 include ci.mk
 include verify.mk
+include signoff.mk
 
 .DEFAULT_GOAL := all
 

@@ -30,7 +30,8 @@ failing run met.
        fills each header with one write and up to two reads. A read waits only
        for the unsent line of its own address.
      - workload, order, pipeline model
-     - workload and order pass (42.667 and 42.669 GB/s), model not run yet
+     - workload passes (42.667 and 42.669 GB/s), order passes, pipeline model
+       passes
    * - R2
      - With random addresses one module's backlog drains now and then, and a
        queue model gave about 42.3 GB/s, under the 42.65 GB/s goal.
@@ -57,7 +58,7 @@ failing run met.
        freed index is offered no sooner than the next cycle. The queue closes a
        line at least one cycle before its FIFO write.
      - order, pipeline model
-     - order passes, model not run yet
+     - order passes, pipeline model passes
    * - R5
      - A write to the head line in every cycle kept the line open for ever,
        and the module's link stayed idle.
@@ -75,8 +76,7 @@ failing run met.
        index that awaits no fill are dropped and counted. Error-returned
        indices stay unused until the link is up.
      - resets, reset_flits
-     - fail where the far end cut a fill with INIT_ACK, which far-end rule 1
-       now forbids
+     - resets and reset_flits pass
    * - R7
      - The FIFO ends were emptied at unrelated times on link-down, so the
        pointers disagreed, a Gray pointer could be sampled mid-jump and up to
@@ -87,7 +87,7 @@ failing run met.
        it until both have acknowledged, releasing the reader side last. The
        core frees every line from its own state.
      - resets, crossings check
-     - resets fails on the same fill, check not run yet
+     - resets passes; crossings check passes on the routed layout (run full2)
    * - R8
      - A tx reset between a write's header and its data made the far end take
        reset values as data. After an rx reset in mid-fill, a data flit equal
@@ -97,7 +97,7 @@ failing run met.
        flits. The far end applies a write only when a header other than INIT
        follows its data, and drops a partial line on INIT.
      - reset_flits, message model
-     - reset_flits fails on the same fill, model not run yet
+     - reset_flits passes, link model passes
    * - R9
      - Each domain sampled the configuration at its own link-up, up to 2 ns
        apart, while the ring could update it. Domains ran with different
@@ -107,7 +107,8 @@ failing run met.
        shadow copy that the ring holds, latches init_run_length before it
        releases the link resets, and every domain uses that copy.
      - ring, crossings check
-     - ring fails on the discard count after an idle link-down
+     - ring passes; crossings check lists the snapshot as qualified and passes
+       (run full2)
    * - R10
      - The locked cell limit of 170,000 let a design pass that sign-off cannot
        run on this machine, which fits about 110,000 cells in one level.
@@ -125,7 +126,8 @@ failing run met.
      - Area is budgeted per region. The queues, miss trackers and core FIFO
        ends move into the arms. The outline comes from the synthesized count.
      - placement run record
-     - corner 58.7%, arms 68.7% and 68.1% after placement
+     - corner 57.6%, arms 69.0% and 68.6%, L 65.0% after placement (flow run
+       19)
    * - R12
      - The 100 ps allowance for rx over core insertion was used up once clock
        to output and setup were counted, and module 1's route to a west-edge
@@ -135,9 +137,11 @@ failing run met.
        window splits into 50 ps of insertion difference and 50 ps of route,
        checked per module on the layout.
      - latency, layout script
-     - latency passes (8 cycles). After the clock tree the rx tree reaches the
-       toggles 80 and 81 ps before the core tree reaches the synchronizers at
-       SS, route not yet measured
+     - latency passes (8 cycles). On the routed layout of flow run 13 the rx
+       trees reach the toggles 44 and 39 ps before the core tree reaches
+       the synchronizers at SS, and the toggle-to-synchronizer route is
+       62 and 72 ps, over its 50 ps share; the sum stays inside the 100
+       ps window
    * - S1
      - After a link-down the adapter returned a read with ret_error and reused
        its index once the link was up. A far end that still sent the old fill
@@ -148,8 +152,8 @@ failing run met.
        every earlier read and every other unsent fill, and only then sends
        INIT_ACK.
      - resets, reset_flits, message model
-     - fail where the far end cut a fill with INIT_ACK, which far-end rule 1
-       now forbids
+     - reset_flits and resets pass with the far end's cancel rule, link model
+       passes
    * - S2
      - The plan fixed neither the unit of a return credit nor the count after
        reset. An L2 that counted lines, or reset its credits alone, either
@@ -158,7 +162,7 @@ failing run met.
      - A credit is one beat. The adapter holds 8 after core_rst_n, and a line
        starts only with two. The L2 resets its credit logic with core_rst_n.
      - credits, resets
-     - credits fails on the same fill at one of two seeds
+     - credits passes
    * - S3
      - Nothing limited the writes sent to a far end that buffers a bounded
        number before it applies them. At the full write rate a slower far end
@@ -168,7 +172,7 @@ failing run met.
        of a header for each write it frees, and link initialization restores
        16. A write is handed over only with a credit.
      - credits, workload
-     - workload passes, credits fails on the same fill at one of two seeds
+     - workload and credits pass
    * - S4
      - The reset synchronizers asserted asynchronously into the synchronous
        resets of functional registers. An assertion near a clock edge reached
@@ -179,4 +183,4 @@ failing run met.
      - Each reset synchronizer is followed by two plain flops of the same
        clock, so functional registers see only a synchronous assertion.
      - reset_lengths, reset_flits, crossings check
-     - fail on the same fill, check not run yet
+     - reset_flits and reset_lengths pass

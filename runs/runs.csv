@@ -2,3 +2,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 sizing-64,c32adc9,synthesis,-325,,,,,20594.5,ENTRIES 64: 89687 cells (estimate slack)
 sizing-60,c32adc9,synthesis,-351,,,,,,ENTRIES 60: 85077 cells (estimate slack)
 place-1,c32adc9,placement,7.4,0,-14.7,,,35635,ENTRIES 64; core_clk SS ideal clocks; hold FF before repair
+flow-13,ff527ed,final,1.3,0,4.5,0,1204,23438,extracted by the layout tool; router count includes 1032 notch-pin markers
+flow-15,26a6d81,final,0.9,0,4.5,0,1061,23438,whole sign-off run full1 on this layout: 32 sign-off routing markers on M6
+flow-final2,working tree after 26a6d81,final,9.1,0,5.7,0,2064,22379,pins inside the die; sign-off run full2: routing and lvs clean

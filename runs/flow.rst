@@ -1,0 +1,191 @@
+Flow runs
+=========
+
+One line per flow run, as the flow's stages reached them. Setup WNS and TNS are core_clk at SS
+and hold WNS the worst clock at FF, in ps. The router's count includes two markers for every pin at
+the notch (2,064 in all), which the sign-off command's routing check does not find. The records
+of these runs, with the tool's own report lines, are in tools/flow_runs.md.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Note
+   * - 8
+     - 2026-12-23 22:28
+     - place
+     - +21.3
+     - 0
+     - -278.7 (ring, not repaired)
+     -  
+     -  
+     - 22,386
+     - ideal clocks
+   * - 9
+     - 2026-12-23 22:41
+     - cts
+     - +0.95
+     - 0
+     - -298.3 (tx), core -57.3
+     -  
+     -  
+     - 23,209
+     - macros hung directly on leaf nets
+   * - 10a
+     - 2026-12-23 22:52
+     - cts
+     - +7.5
+     - 0
+     - -252.9 (ring), core -51.5
+     -  
+     -  
+     - 23,179
+     - own buffers for macros, setup then hold
+   * - 10b
+     - 2026-12-23 22:58
+     - cts
+     - -6.7; crossing -348.6
+     - -6.7
+     - +8.1
+     -  
+     -  
+     - 23,179
+     - hold first with delay cells
+   * - 11
+     - 2026-12-23 23:02
+     - global route (stopped)
+     - -211.7
+     - -23,798
+     - -3.5
+     - 0
+     -  
+     -  
+     - stop at -68
+   * - 11b
+     - 2026-12-23 23:07
+     - global route (stopped)
+     - -166.7 after repair
+     - -4,286
+     - +7.2
+     - 0
+     -  
+     -  
+     - crossing -380 held the repair back
+   * - 12a
+     - 2026-12-23 23:12
+     - global route (stopped)
+     - -69.7 after repair
+     - -7,278
+     - ring -182.5
+     - 0
+     -  
+     -  
+     - crossings kept, close_reachable
+   * - 12b
+     - 2026-12-23 23:17
+     - global route (stopped)
+     - -109.7 after repair
+     - -2,134
+     - +8.4
+     - 0
+     -  
+     - 23,100
+     - hand padding; stop at -100
+   * - 12c
+     - 2026-12-23 23:19
+     - detailed route (fill failed)
+     -  
+     -  
+     -  
+     - 0
+     - 1,085 (1,032 at notch pins)
+     -  
+     - ROUTE_STOP_SLACK=-200 given on the command line
+   * - 12d
+     - 2026-12-23 23:40
+     - global route (stopped)
+     - -109.7 after repair
+     - -2,134
+     - +8.4
+     - 0
+     -  
+     -  
+     - stop bar back at -100; make finish reran the stage
+   * - 13
+     - 2026-12-23 23:49
+     - final (routed, GDS, pictures)
+     - +1.3 (extracted)
+     - 0
+     - +4.5 (core, FF)
+     - 0
+     - 1,204 (1,032 at notch pins)
+     - 23,438
+     - repair on extracted wires; first route -57.0 / -324
+   * - 14
+     - 2026-12-24 00:09
+     - detailed route (scratch copy, pins inside the die)
+     - -135.5 at global route
+     -  
+     -  
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - not in the repository
+   * - 15
+     - 2026-12-24 00:25
+     - final (routed, GDS, pictures)
+     - +0.9 (extracted)
+     - 0
+     - +4.5 (core, FF)
+     - 0
+     - 1,061 (1,032 at notch pins)
+     - 23,438
+     - committed scripts; clock-pin slew TT 54.2 ps
+   * - 16
+     - 2026-12-24 00:54
+     - route (build_r3)
+     - -22.7 (extracted)
+     - -244.6
+     - -0.8 (core, FF)
+     - 0
+     - 2,110 (2,064 at notch pins)
+     - 23,745
+     - falling-edge scan group, pins flush inside the die, rx lane inputs free of hold cells; sign-off routing FAIL, 51 markers and 30 shorts in module 1's fence channel, none at the notch
+   * - 17
+     - 2026-12-24 01:06
+     - route (build_r3)
+     - +9.1 (extracted)
+     - 0
+     - +5.7 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,305
+     - module 1 fence on the corner side; global route 0.0 after repair; sign-off routing PASS; 9 lanes outside (rx skew 40.3)
+   * - 18
+     - 2026-12-24 01:25
+     - route (build_r3)
+     - -172.2 (extracted)
+     - -1,594
+     - +3.4 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - rx and tx lane cells held at the pins; trees and tx broke, taken back
+   * - 19
+     - 2026-12-24 01:38
+     - final (build_r3)
+     - +8.9 (extracted)
+     - 0
+     - +3.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,400
+     - rx capture registers held at the pins; rx skew 6.2, 5 tx lanes outside; sign-off routing PASS; scan-sim PASS on the final netlist
