@@ -147,10 +147,14 @@ mW per metadata macro. The drop in the die grid adds to it, so the chip's
 budget must leave the block its 3%. The drop analysis feeds the block only at
 the points where the die grid lands on it, and the die grid must land there.
 
-**Placeholder.** The feed points are listed in
-``ameland_d2d.feed_points.toml``, which the power-grid stage writes into its
-build folder with one point per bump on the nearest M9 strap of its rail, and
-the list goes here once the bump pitch of the die grid is fixed.
+The power-grid stage writes the feed points to
+``build/pdn/ameland_d2d.feed_points.toml``, one point per bump on the nearest M9
+strap of its rail, for a bump pitch of 50 um per rail (``PDN_BUMP_PITCH``). The
+same points stand in the sign-off configuration. That pitch is an assumption,
+because the die grid is not fixed yet, and it is far too sparse for the block.
+With the workload's 402 mW the drop reaches 46.8% on VDD and 48.4% on VSS (sign-off
+run full2), so the die grid must land on the block at a much finer pitch, and
+the block's own M8 and M9 straps must be widened, before the 3% can hold.
 
 Hand-off views
 ==============

@@ -632,9 +632,11 @@ scan twin, because the flops are swapped for scan flops after the floorplan.
 A_macros is 8,134.3 um\ :sup:`2` (34 two-port macros of 8.36 x 28.0 um and 2
 metadata macros of 14.63 x 6.0 um).
 
-**Placeholder.** The outline is sized from the first synthesis, see the run
-record Outline size. That record gives A_cells, A_taps, W and H, and the
-placement record gives the area of each region below.
+With the synthesized netlist of flow run 19, A_cells is 13,395.9 um\ :sup:`2`
+with the scan twins counted, which gives a box of 217.08 x 217.08 um and an L
+core of 34,409.7 um\ :sup:`2`, at 63.0% after the floorplan. After placement
+and repair the L is at 65.0%, with 57.6% in the corner quarter, 69.0% in
+module 0's arm and 68.6% in module 1's arm.
 
 Utilization is a figure for the whole L, and the core logic is densest in the
 corner, so the synthesized netlist is also budgeted per region:
