@@ -3,7 +3,7 @@ Run full1: first whole sign-off on the routed layout
 
 ``signoff run signoff/ameland_d2d.toml -j 6`` on the layout of flow run 15
 (commit ``26a6d81``: routed, GDS merged, 105,106 cells without fill and taps),
-with the testbench as it stood during the run. It took about 45 minutes and
+with the testbench as it stood during the run. It took 73 minutes and
 up to 18 GB. The report is in ``build/signoff/full1``.
 
 What passed
@@ -81,6 +81,9 @@ router markers (sign-off)          32, all on M6
 =================================  ==========================
 
 Not checked in this run: rtl, structure, crossings, equiv, power and ir
-(blocked by the name clash), and the clock, constraint and exception
-checks, which were still running in the timing audit when this record was
-written.
+(blocked by the name clash), and the sdc, constrained, exceptions and clocks
+checks, whose timing audit of the shift mode at SS had not finished after 60
+minutes (``openroad had not finished after 60 minutes``). The configuration
+now sets ``patience = 8``. The run ended ``SIGNOFF FAIL``; apart from the
+items above, its failures were pending rows with nothing left to cover, and
+the macro area goal passed.

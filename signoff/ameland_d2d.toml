@@ -1,6 +1,9 @@
 include = "signoff/ameland_d2d.limits.toml"
 design = "design.json"
 
+# the shift mode's timing audit of this size needs more than the default time
+patience = 8
+
 [files]
 synth = "build/synth/ameland_d2d.v"
 def = "build/final/ameland_d2d.def"
