@@ -159,7 +159,7 @@ the block's own M8 and M9 straps must be widened, before the 3% can hold.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make handoff`` builds these views from the routed database into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
