@@ -8,6 +8,8 @@ module ameland_d2d_tb;
   localparam real RING_RESET_MIN = 80.0;
   localparam real RING_PERIOD = 10.0;
   localparam real SAMPLE_DELAY = 0.3;
+  localparam real LINK_ENABLE_BOUND = 150.0;
+  localparam real STATUS_BOUND = 200.0;
 
   localparam int CORE = 1;
   localparam int TX = 2;
@@ -205,6 +207,7 @@ module ameland_d2d_tb;
   logic [63:0] rng = 64'h1;
   int          fresh_count = 0;
   realtime     core_edges [$];
+  realtime     ring_update_edge = 0.0;
 
   function automatic logic [31:0] random_word();
     rng = rng ^ (rng << 13);
@@ -234,6 +237,15 @@ module ameland_d2d_tb;
     addr = {6'h2B, 24'(fresh_count * 40503)};
     if (^addr != module_index) addr[1] = ~addr[1];
     return addr;
+  endfunction
+
+  // Keep the rx data change 5 ps clear of the falling rx edge. The simulator loses a clock's falling edge
+  // when a process that waited on its rising edge resumes in the same step.
+  function automatic real rx_change_delay();
+    real delay;
+    delay = random_real(0.37, 0.53);
+    if (delay > 0.495 && delay < 0.505) delay = delay < 0.5 ? 0.495 : 0.505;
+    return delay;
   endfunction
 
   // clock generators
@@ -416,17 +428,22 @@ module ameland_d2d_tb;
     far0.hold_fills = 1'b0;
     far1.hold_fills = 1'b0;
     wait_quiet(4000.0, "final drain");
+    write_credit_check("write credits at the end of the run");
     #(100.0);
     scoreboard.drain_check();
     $display("%s: %0d reads, %0d writes, %0d lines returned, %0d error returns, %0d link-downs, %0d lines resynchronised (%0d short of their writes)",
              test, scoreboard.reads_accepted, scoreboard.writes_accepted, scoreboard.lines_returned,
              scoreboard.error_returns, scoreboard.down_events, scoreboard.lines_resynced, scoreboard.writes_discarded);
+    $display("%s: far-end turnaround from the third INIT to INIT_ACK at the pins up to %0.2f and %0.2f ns", test,
+             far0.turnaround_max, far1.turnaround_max);
     $display("BENCH PASS");
     $finish;
   endtask
 
-  // ring access: capture, shift 64 bits through, optional update
-  task automatic ring_access(input logic [63:0] value, input bit update, output logic [63:0] captured);
+  // ring access: capture, shift some bits through, optional update after a full pass
+  task automatic ring_access(input logic [63:0] value, input bit update, output logic [63:0] captured,
+                             input int bits = 64);
+    captured = '0;
     @(posedge ring_clk);
     #(2.0);
     ring_shift = 1'b0;
@@ -437,7 +454,7 @@ module ameland_d2d_tb;
     #(1.0);
     ring_shift = 1'b1;
     ring_in = value[0];
-    for (int bit_index = 1; bit_index <= 64; bit_index++) begin
+    for (int bit_index = 1; bit_index <= bits; bit_index++) begin
       @(posedge ring_clk);
       #(1.0);
       if (bit_index < 64) captured[bit_index] = ring_out;
@@ -446,12 +463,20 @@ module ameland_d2d_tb;
     end
     ring_shift = 1'b0;
     ring_in = 1'b0;
-    if (update) begin
+    if (update && bits == 64) begin
       ring_update = 1'b1;
       @(posedge ring_clk);
+      ring_update_edge = $realtime;
       #(2.0);
       ring_update = 1'b0;
     end
+  endtask
+
+  // read CFG and STATUS[15:0] only; the next idle ring edge captures over the part shifted
+  task automatic ring_read_discarded(output logic [15:0] discarded);
+    logic [63:0] captured;
+    ring_access('0, 1'b0, captured, 32);
+    discarded = captured[31:16];
   endtask
 
   task automatic ring_read(output logic [15:0] config_value, output logic [47:0] status);
@@ -787,22 +812,186 @@ module ameland_d2d_tb;
     $display("order: reads with no write credit done");
   endtask
 
+  // M4: a write and a read to a line in each cycle around the hand-over of an earlier read of it, and a
+  // read in each cycle around its line's FIFO write
+  task automatic order_wait_cases();
+    logic [29:0] addr;
+    longint start;
+    int backlog;
+    bit module_index;
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      backlog = 3 * sweep;
+      for (int offset = 1; offset <= 8; offset++) begin
+        module_index = random_word() % 2;
+        addr = fresh_line(module_index);
+        start = l2.cycle + 4 + backlog;
+        for (int index = 0; index < backlog; index++)
+          l2.push_read(fresh_line(module_index), random_word() % 2, start - backlog + index);
+        l2.push_read(addr, random_word() % 2, start);
+        l2.push_write(addr, random_line(), l2.random_mask(), start + offset);
+        l2.push_read(addr, random_word() % 2, start + offset);
+        wait_quiet(1500.0, "M4 read hand-over");
+      end
+    end
+    $display("order: M4 write and read in each cycle around a read's hand-over done");
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      backlog = 2 * sweep;
+      for (int offset = 0; offset <= 10; offset++) begin
+        module_index = random_word() % 2;
+        addr = fresh_line(module_index);
+        start = l2.cycle + 4 + backlog;
+        for (int index = 0; index < backlog; index++)
+          l2.push_write(fresh_line(module_index), random_line(), '1, start - backlog + index);
+        l2.push_write(addr, random_line(), l2.random_mask(), start);
+        l2.push_read(addr, random_word() % 2, start + offset);
+        wait_quiet(1500.0, "M4 line FIFO write");
+      end
+    end
+    $display("order: M4 read in each cycle around its line's FIFO write done");
+  endtask
+
+  // M5: a write and a read to a line, a read to it in the next cycle, then a new write to it once the
+  // first line is released while the second read may still be queued
+  task automatic order_release_cases();
+    logic [29:0] addr;
+    longint start;
+    int backlog;
+    int commits;
+    int still_queued;
+    bit module_index;
+    still_queued = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      module_index = trial % 2;
+      addr = fresh_line(module_index);
+      far0.watch_addr = addr;
+      far1.watch_addr = addr;
+      commits = module_index ? far1.watch_writes : far0.watch_writes;
+      backlog = 16 + trial % 12;
+      start = l2.cycle + 4 + backlog;
+      for (int index = 0; index < backlog; index++)
+        l2.push_read(fresh_line(module_index), random_word() % 2, start - backlog + index);
+      l2.push_write(addr, random_line(), l2.random_mask(), start);
+      l2.push_read(addr, random_word() % 2, start);
+      l2.push_read(addr, random_word() % 2, start + 1);
+
+      // the far end applies the line when the header after its data arrives, which releases it
+      while ((module_index ? far1.watch_writes : far0.watch_writes) == commits) @(posedge core_clk);
+      wait_core(trial % 12);
+      l2.push_write(addr, random_line(), l2.random_mask(), 0);
+      while (l2.write_queue.size() > 0 || wr_valid) @(posedge core_clk);
+      if (!(module_index ? far1.read_count.exists(addr) && far1.read_count[addr] >= 2 :
+                           far0.read_count.exists(addr) && far0.read_count[addr] >= 2)) still_queued++;
+      wait_quiet(1500.0, "M5");
+    end
+    far0.watch_addr = '1;
+    far1.watch_addr = '1;
+    $display("order: M5 new write after the release done, %0d of 24 while the second read was unsent", still_queued);
+    if (still_queued == 0) fail("M5: the second read was sent before every new write");
+  endtask
+
+  // Full tables: a read to every unsent write-combine line and a new write behind the last waiting misses,
+  // with reads to the other module in each cycle that this one holds its next miss index
+  task automatic order_full_table_cases();
+    logic [29:0] lines [73];
+    longint start;
+    bit other;
+    for (int module_select = 0; module_select < 2; module_select++) begin
+      other = module_select == 0;
+      if (module_select) begin
+        far1.slow_drain = 1'b1;
+        far1.drain_min = 1.0e6;
+        far1.drain_max = 1.0e6;
+      end else begin
+        far0.slow_drain = 1'b1;
+        far0.drain_min = 1.0e6;
+        far0.drain_max = 1.0e6;
+      end
+
+      // sixteen lines go on the credits, the other 57 wait in the write-combine entries
+      foreach (lines[index]) begin
+        lines[index] = fresh_line(module_select);
+        l2.push_write(lines[index], random_line(), l2.random_mask() | 64'h1, 0);
+      end
+      wait_core(200);
+
+      // a read to each waiting line, then three cycles of reads to the other module
+      start = l2.cycle + 4;
+      for (int index = 16; index < 73; index++) begin
+        l2.push_read(lines[index], random_word() % 2, start + 4 * (index - 16));
+        l2.push_read(fresh_line(other), random_word() % 2, start + 4 * (index - 16) + 1);
+        l2.push_read(fresh_line(other), random_word() % 2, start + 4 * (index - 16) + 2);
+      end
+      l2.push_read(lines[71], random_word() % 2, 0);
+      while (!(l2.idle())) @(posedge core_clk);
+
+      // new lines to the last lines, each waiting for its line's unsent miss
+      for (int index = 70; index < 73; index++) l2.push_write(lines[index], random_line(), l2.random_mask() | 64'h1, 0);
+      wait_core(100);
+      $display("order: module %0d holds %0d writes on its credits, %0d reads outstanding, %0d writes not yet accepted",
+               module_select, module_select ? far1.writes_held : far0.writes_held, scoreboard.outstanding(),
+               l2.write_queue.size() + wr_valid);
+
+      // let the credits flow
+      if (module_select) begin
+        foreach (far1.drain_times[index]) far1.drain_times[index] = $realtime;
+        far1.slow_drain = 1'b0;
+      end else begin
+        foreach (far0.drain_times[index]) far0.drain_times[index] = $realtime;
+        far0.slow_drain = 1'b0;
+      end
+      wait_quiet(4000.0, "full tables");
+    end
+    $display("order: reads and writes to every entry of full tables done");
+  endtask
+
+  // same-line misses after k held misses, so that the order link takes every low index
+  task automatic order_defer_index_cases();
+    logic [29:0] addr;
+    bit module_index;
+    for (int trial = 0; trial < 12; trial++) begin
+      module_index = trial % 2;
+      far0.hold_fills = 1'b1;
+      far1.hold_fills = 1'b1;
+      far0.pick = PICK_NEWEST;
+      far1.pick = PICK_NEWEST;
+      for (int index = 0; index < trial / 2; index++) l2.push_read(fresh_line(module_index), random_word() % 2, 0);
+      addr = fresh_line(module_index);
+      for (int miss = 0; miss < 3; miss++) l2.push_read(addr, random_word() % 2, 0);
+      while (!(l2.idle())) @(posedge core_clk);
+      wait_core(100);
+      far0.hold_fills = 1'b0;
+      far1.hold_fills = 1'b0;
+      wait_quiet(1500.0, "defer after held misses");
+    end
+    far0.pick = PICK_READY;
+    far1.pick = PICK_READY;
+    $display("order: same-line misses after 0 to 5 held misses, filled newest first, done");
+  endtask
+
   task automatic run_order();
-    watchdog_ns = 30000.0;
+    watchdog_ns = 45000.0;
     bring_up();
     order_pair_cases();
     order_handover_cases();
     order_return_cases();
     order_defer_cases();
+    order_defer_index_cases();
     order_credit_cases();
+    order_full_table_cases();
     order_hot_line_cases();
+    order_wait_cases();
+    order_release_cases();
     finish_run();
   endtask
 
   // resets alone in mid-traffic, first access after each
   task automatic reset_alone(input int which, input real length);
     logic [29:0] addr;
-    longint first_ready;
+    longint first_read;
+    longint first_write;
+    longint read_at;
+    longint write_at;
     int init_before;
     traffic_on(70);
     #(random_real(150.0, 300.0));
@@ -810,7 +999,10 @@ module ameland_d2d_tb;
     // keep a read and a write waiting across the reset
     stop_traffic();
     init_before = far0.init_events + far1.init_events;
-    first_ready = -1;
+    first_read = -1;
+    first_write = -1;
+    read_at = -1;
+    write_at = -1;
     fork
       pulse_reset(which, length);
       begin
@@ -819,14 +1011,17 @@ module ameland_d2d_tb;
         l2.push_write(addr, random_line(), l2.random_mask(), 0);
         l2.push_read(addr, random_word() % 2, 0);
 
-        // the waiting requests go in the first ready cycle
+        // Each port takes a waiting request in its first ready cycle. rd_ready can rise a cycle after
+        // wr_ready when the error-returned misses rejoin the free list as the link comes up.
         if (which != RING) begin
-          forever begin
+          while (read_at < 0 || write_at < 0) begin
             @(posedge core_clk);
             #(SAMPLE_DELAY);
-            if (rd_ready === 1'b1 || wr_ready === 1'b1) break;
+            if (first_read >= 0 && read_at < 0) read_at = l2.read_accept_cycle;
+            if (first_write >= 0 && write_at < 0) write_at = l2.write_accept_cycle;
+            if (rd_ready === 1'b1 && first_read < 0) first_read = l2.cycle;
+            if (wr_ready === 1'b1 && first_write < 0) first_write = l2.cycle;
           end
-          first_ready = l2.cycle;
         end
       end
     join
@@ -838,9 +1033,12 @@ module ameland_d2d_tb;
       return;
     end
     wait_core(2);
-    if (l2.read_accept_cycle != first_ready + 1 || l2.write_accept_cycle != first_ready + 1)
-      fail($sformatf("after the %s reset the first ready cycle (%0d) carried no access (read %0d, write %0d)",
-                     reset_name(which), first_ready + 1, l2.read_accept_cycle, l2.write_accept_cycle));
+    if (read_at != first_read + 1 || write_at != first_write + 1)
+      fail($sformatf("after the %s reset the first ready cycles (read %0d, write %0d) carried no access (read %0d, write %0d)",
+                     reset_name(which), first_read + 1, first_write + 1, read_at, write_at));
+    if (first_read != first_write)
+      $display("resets: after the %s reset rd_ready rose %0d cycles after wr_ready", reset_name(which),
+               first_read - first_write);
     traffic_on(70);
     #(random_real(100.0, 200.0));
     stop_traffic();
@@ -876,13 +1074,108 @@ module ameland_d2d_tb;
     wait_quiet(3000.0, "write capacity");
   endtask
 
+  // flight times of both far ends: RX at the next idle stretch, TX at the next INIT run
+  task automatic set_flight(input int flight_in, input int flight_out);
+    realtime limit;
+    far0.flight_in_next = flight_in;
+    far0.flight_out_next = flight_out;
+    far1.flight_in_next = flight_in;
+    far1.flight_out_next = flight_out;
+    limit = $realtime + 500.0;
+    while (far0.flight_out != flight_out || far1.flight_out != flight_out) begin
+      @(posedge core_clk);
+      if ($realtime > limit) fail("the far ends found no idle stretch to change their flight time");
+    end
+  endtask
+
+  // every module takes exactly its 16 write credits while the far end holds them
+  task automatic write_credit_check(input string what);
+    far0.slow_drain = 1'b1;
+    far1.slow_drain = 1'b1;
+    far0.drain_min = 1.0e6;
+    far0.drain_max = 1.0e6;
+    far1.drain_min = 1.0e6;
+    far1.drain_max = 1.0e6;
+    for (int index = 0; index < 40; index++) l2.push_write(fresh_line(index % 2), random_line(), '1, 0);
+    while (!(l2.idle())) @(posedge core_clk);
+    #(150.0);
+    if (far0.writes_held != WRITE_CREDITS || far1.writes_held != WRITE_CREDITS)
+      fail($sformatf("%s: the modules sent %0d and %0d writes on %0d write credits", what, far0.writes_held,
+                     far1.writes_held, WRITE_CREDITS));
+    foreach (far0.drain_times[index]) far0.drain_times[index] = $realtime;
+    foreach (far1.drain_times[index]) far1.drain_times[index] = $realtime;
+    far0.slow_drain = 1'b0;
+    far1.slow_drain = 1'b0;
+    far0.drain_min = 40.0;
+    far0.drain_max = 160.0;
+    far1.drain_min = 40.0;
+    far1.drain_max = 160.0;
+    wait_quiet(3000.0, what);
+  endtask
+
+  // M3: a core or rx reset just after link-up, while the far end still sends INIT_ACK and owes credits
+  task automatic reset_after_link_up_cases();
+    int which;
+    int in_run;
+    int owing;
+    real offset;
+    realtime up_at;
+    far0.turnaround = TURN_SLOW;
+    far1.turnaround = TURN_SLOW;
+    in_run = 0;
+    owing = 0;
+    for (int trial = 0; trial < 18; trial++) begin
+      which = trial % 3 == 0 ? CORE : trial % 3 == 1 ? RX0 : RX1;
+      offset = 2.0 * trial + random_real(0.0, 2.0);
+
+      // the longest flight both ways with a quick answer, or a short flight with the slowest answer
+      set_flight(trial % 2 == 0 ? 14 : random_range(0, 6), trial % 2 == 0 ? 14 : random_range(0, 6));
+      far0.turnaround = trial % 2 == 0 ? TURN_FAST : TURN_SLOW;
+      far1.turnaround = far0.turnaround;
+
+      // bring the link up with writes and reads waiting for its first ready cycle
+      pulse_reset(TX, RESET_MIN);
+      for (int index = 0; index < 8; index++) begin
+        l2.push_write(fresh_line(index % 2), random_line(), l2.random_mask(), 0);
+        if (index < 4) l2.push_read(fresh_line(index % 2), random_word() % 2, 0);
+      end
+      wait_ready(3000.0, "M3 bring-up");
+      up_at = $realtime;
+      if (far0.flight_in != far0.flight_in_next || far0.flight_out != far0.flight_out_next ||
+          far1.flight_in != far1.flight_in_next || far1.flight_out != far1.flight_out_next)
+        fail("M3: the far ends did not take the new flight times");
+      #(offset);
+      if (far0.ack_needed && !far0.ack_waiting || far1.ack_needed && !far1.ack_waiting) begin
+        in_run++;
+        if (far0.credits_owed + far1.credits_owed > 0) owing++;
+      end
+      pulse_reset(which, RESET_MIN);
+      wait_ready(3000.0, "M3");
+      write_credit_check($sformatf("M3 %s reset %0.1f ns after link-up", reset_name(which), $realtime - up_at));
+    end
+    $display("resets: M3 %0d resets while the far end still sent INIT_ACK, %0d of them while it owed credits",
+             in_run, owing);
+    if (in_run == 0 || owing == 0) fail("M3: no reset came while the far end sent INIT_ACK and owed credits");
+    far0.turnaround = TURN_RANDOM;
+    far1.turnaround = TURN_RANDOM;
+    set_flight(random_range(0, 8), random_range(0, 8));
+
+    // then full traffic
+    traffic_on(100);
+    #(400.0);
+    stop_traffic();
+    wait_quiet(3000.0, "M3 full traffic");
+    write_credit_check("M3 after full traffic");
+    $display("resets: M3 resets just after link-up done");
+  endtask
+
   task automatic run_resets();
     int kinds [5];
     int miss_base;
     int miss_after;
     int write_base;
     int write_after;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     bring_up();
     progress = 1'b1;
     kinds = '{CORE, TX, RX0, RX1, RING};
@@ -926,6 +1219,10 @@ module ameland_d2d_tb;
     l2.write_gen = GEN_WORKLOAD;
     #(500.0);
     measure(600.0, "after_resets_");
+    stop_traffic();
+    wait_quiet(3000.0, "after the measurement");
+
+    reset_after_link_up_cases();
     finish_run();
   endtask
 
@@ -983,6 +1280,69 @@ module ameland_d2d_tb;
     wait_quiet(2000.0, "reset in a write");
   endtask
 
+  // M1: a tx reset whose INIT run reaches the far end in each flit of a fill of INIT_ACK data
+  task automatic fill_init_run_cases(input logic [511:0] patterns [4]);
+    logic [29:0] addr;
+    int received;
+    int position;
+    int hits [5];
+    int with_data [5];
+    longint errors_before;
+    real init_delay [2];
+    realtime release_at;
+    realtime pin_at;
+    bit module_index;
+    hits = '{0, 0, 0, 0, 0};
+    with_data = '{0, 0, 0, 0, 0};
+
+    // measure the tx reset pin to each far end's third INIT
+    pin_at = $realtime;
+    pulse_reset(TX, RESET_MIN);
+    init_delay[0] = far0.third_init_time - pin_at;
+    init_delay[1] = far1.third_init_time - pin_at;
+    wait_ready(3000.0, "M1 calibration");
+    wait_quiet(1000.0, "M1 calibration");
+    $display("reset_flits: M1 third INIT at the far ends %0.2f and %0.2f ns after the tx reset pin", init_delay[0],
+             init_delay[1]);
+
+    for (int trial = 0; trial < 28; trial++) begin
+      module_index = trial % 2;
+      addr = fresh_line(module_index);
+      l2.push_write(addr, patterns[1 + (trial / 2) % 3], '1, 0);
+      wait_quiet(1000.0, "M1 line");
+      far0.turnaround = trial % 4 < 2 ? TURN_FAST : TURN_RANDOM;
+      far1.turnaround = far0.turnaround;
+
+      // hold the fill, release it at a known time and land the third INIT around its flits
+      received = module_index ? far1.reads_received : far0.reads_received;
+      if (module_index) far1.hold_fills = 1'b1;
+      else far0.hold_fills = 1'b1;
+      l2.push_read(addr, random_word() % 2, 0);
+      while ((module_index ? far1.reads_received : far0.reads_received) == received) @(posedge core_clk);
+      release_at = $realtime + 30.0;
+      if (module_index) far1.release_fills_at(release_at);
+      else far0.release_fills_at(release_at);
+      pin_at = release_at - init_delay[module_index] - 1.5 + 0.36 * (trial / 2) + random_real(0.0, 0.2);
+      #(pin_at - $realtime);
+      errors_before = scoreboard.error_returns;
+      pulse_reset(TX, random_real(RESET_MIN, 30.0));
+      position = module_index ? far1.init_fill_position : far0.init_fill_position;
+      wait_ready(3000.0, "M1");
+      wait_quiet(2000.0, "M1");
+      hits[position]++;
+      if (scoreboard.error_returns == errors_before) with_data[position]++;
+    end
+    far0.turnaround = TURN_RANDOM;
+    far1.turnaround = TURN_RANDOM;
+    $display("reset_flits: M1 INIT run before the fill header %0d times, after the header %0d, after the first data flit %0d, after the second %0d, later %0d",
+             hits[0], hits[1], hits[2], hits[3], hits[4]);
+    $display("reset_flits: M1 returned with data %0d, %0d, %0d, %0d and %0d times, the rest with ret_error",
+             with_data[0], with_data[1], with_data[2], with_data[3], with_data[4]);
+    for (int index = 0; index < 4; index++)
+      if (hits[index] == 0) fail($sformatf("M1: no INIT run landed in fill position %0d", index));
+    if (with_data[0] != 0) fail("M1: a fill cancelled before its header returned with data");
+  endtask
+
   task automatic run_reset_flits();
     logic [511:0] patterns [4];
     logic [29:0] addr;
@@ -1024,7 +1384,8 @@ module ameland_d2d_tb;
         reset_in_fill(which, (offset + kind) % 2 != 0, offset + random_real(0.0, 0.95), 8);
       end
     end
-    $display("reset_flits: resets in each rx cycle of a fill done, %0d fills cut by INIT", far0.fills_cut + far1.fills_cut);
+    $display("reset_flits: resets in each rx cycle of a fill done, %0d fills completed after INIT, %0d cancelled",
+             far0.fills_completed_on_init + far1.fills_completed_on_init, far0.fills_cancelled + far1.fills_cancelled);
 
     // the same under saturated traffic, where a fill is in flight in every rx cycle
     for (int index = 0; index < 24; index++) begin
@@ -1037,7 +1398,8 @@ module ameland_d2d_tb;
     end
     stop_traffic();
     wait_quiet(4000.0, "resets under load");
-    $display("reset_flits: resets under load done, %0d fills cut by INIT", far0.fills_cut + far1.fills_cut);
+    $display("reset_flits: resets under load done, %0d fills completed after INIT, %0d cancelled",
+             far0.fills_completed_on_init + far1.fills_completed_on_init, far0.fills_cancelled + far1.fills_cancelled);
 
     // fills whose data equals INIT_ACK cut by an rx reset
     for (int offset = -1; offset <= 4; offset++) begin
@@ -1048,6 +1410,8 @@ module ameland_d2d_tb;
       reset_in_fill(offset % 2 != 0 ? RX1 : RX0, offset % 2 != 0, offset + random_real(0.0, 0.95), 6);
     end
     $display("reset_flits: rx resets in fills of INIT_ACK data done");
+
+    fill_init_run_cases(patterns);
     finish_run();
   endtask
 
@@ -1250,14 +1614,114 @@ module ameland_d2d_tb;
       fail($sformatf("%s: configuration reads %h, expected %h", what, config_value, expected));
   endtask
 
+  // M2: each link reset around a write's second data flit; every lost line is counted
+  task automatic ring_discard_cases();
+    int kinds [21];
+    int offsets [21];
+    real latency [2];
+    logic [29:0] addr;
+    logic [511:0] data;
+    logic [63:0] mask;
+    logic [511:0] expected;
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    longint accepts;
+    realtime pin_at;
+    realtime data1_at;
+    int delta;
+    int lost;
+    int lost_count [3];
+    int kept_count [3];
+    int kind;
+    bit module_index;
+    kinds = '{TX, TX, TX, TX, TX, TX, TX, RX0, RX0, RX0, RX0, RX0, RX0, RX0, RX1, RX1, RX1, RX1, RX1, RX1, RX1};
+    offsets = '{-4, -3, -2, -1, 0, 1, 2, -9, -8, -7, -6, -4, -2, 0, -9, -8, -7, -5, -3, 0, 1};
+    lost_count = '{0, 0, 0};
+    kept_count = '{0, 0, 0};
+
+    // measure acceptance to the second data flit at the far end in a quiet module
+    for (int module_select = 0; module_select < 2; module_select++) begin
+      addr = fresh_line(module_select);
+      accepts = l2.writes_sent;
+      l2.push_write(addr, random_line(), '1, 0);
+      while (l2.writes_sent == accepts) @(posedge core_clk);
+      while (!((module_select ? far1.data1_addr : far0.data1_addr) == addr &&
+               (module_select ? far1.data1_time > far1.write_header_time : far0.data1_time > far0.write_header_time)))
+        @(posedge core_clk);
+      latency[module_select] = (module_select ? far1.data1_time : far0.data1_time) - l2.write_accept_time;
+      wait_quiet(1000.0, "M2 calibration");
+    end
+    $display("ring: M2 a quiet write reaches its second data flit %0.2f and %0.2f ns after acceptance",
+             latency[0], latency[1]);
+    ring_read_discarded(count_before);
+
+    foreach (kinds[trial]) begin
+      module_index = trial % 2;
+      kind = kinds[trial] == TX ? 0 : kinds[trial] == RX0 ? 1 : 2;
+
+      // a released line of the module that must not be counted
+      l2.push_write(fresh_line(module_index), random_line(), '1, 0);
+      wait_quiet(1000.0, "M2 released line");
+      #(100.0);
+
+      addr = fresh_line(module_index);
+      data = random_line();
+      mask = l2.random_mask() | 64'h1;
+      expected = merge_line(far_line(addr), data, mask);
+      accepts = l2.writes_sent;
+      l2.push_write(addr, data, mask, 0);
+      while (l2.writes_sent == accepts) @(posedge core_clk);
+      pin_at = l2.write_accept_time + latency[module_index] + offsets[trial] + random_real(0.0, 0.95);
+
+      // a reset that would precede the acceptance comes just after it
+      if (pin_at < $realtime + 0.05) pin_at = $realtime + 0.05;
+      #(pin_at - $realtime);
+      pulse_reset(kinds[trial], RESET_MIN);
+      wait_ready(3000.0, "M2 link reset");
+      lost = far_line(addr) != expected;
+      data1_at = -1.0;
+      if (module_index ? far1.data1_addr == addr && far1.data1_time > far1.write_header_time :
+                         far0.data1_addr == addr && far0.data1_time > far0.write_header_time)
+        data1_at = module_index ? far1.data1_time : far0.data1_time;
+      if (lost) lost_count[kind]++;
+      else kept_count[kind]++;
+
+      // STATUS has taken the flush's count by 200 ns after link-up
+      #(STATUS_BOUND);
+      ring_read_discarded(count_after);
+      delta = int'(count_after) - int'(count_before);
+      if (data1_at < 0.0)
+        $display("ring: M2 %s reset %0.2f ns after acceptance, write not sent, %0d lines counted",
+                 reset_name(kinds[trial]), pin_at - l2.write_accept_time, delta);
+      else
+        $display("ring: M2 %s reset %0.2f ns from the second data flit, write %0s, %0d lines counted",
+                 reset_name(kinds[trial]), pin_at - data1_at, lost ? "lost" : "applied", delta);
+      if (delta < lost) fail($sformatf("M2: a write lost at the link-down is not counted in wcb_discarded (%0d)", delta));
+      if (delta > 1) fail($sformatf("M2: %0d lines counted with one write-combine line in use", delta));
+      count_before = count_after;
+      probe_traffic("M2");
+    end
+    $display("ring: M2 writes lost and counted by tx, rx0 and rx1 resets: %0d, %0d, %0d (applied %0d, %0d, %0d)",
+             lost_count[0], lost_count[1], lost_count[2], kept_count[0], kept_count[1], kept_count[2]);
+    foreach (lost_count[index])
+      if (lost_count[index] == 0 || kept_count[index] == 0)
+        fail($sformatf("M2: the %s resets did not reach both sides of the write's commit",
+                       reset_name(index == 0 ? TX : index == 1 ? RX0 : RX1)));
+  endtask
+
   task automatic run_ring();
     logic [15:0] config_value;
     logic [47:0] status;
     logic [29:0] addr;
+    logic [29:0] held_lines [40];
+    logic [511:0] held_data [40];
+    logic [63:0] held_mask [40];
+    logic [511:0] held_expected [40];
+    int lost;
     int init_before;
     int run_length;
     realtime link_start;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 110000.0;
     bring_up();
 
     // defaults and cleared status after a ring reset
@@ -1297,24 +1761,34 @@ module ameland_d2d_tb;
     ring_read(config_value, status);
     if (status[31:16] !== 16'd1) fail($sformatf("ring: %0d dropped fills counted for one", status[31:16]));
 
-    // writes held at the far end are discarded by a link reset and counted
+    // writes held at the far end are discarded by a link reset and counted, exactly the lines lost
     far0.slow_drain = 1'b1;
     far0.drain_min = 1.0e6;
     far0.drain_max = 1.0e6;
-    for (int index = 0; index < 40; index++) l2.push_write(fresh_line(0), random_line(), l2.random_mask(), 0);
+    for (int index = 0; index < 40; index++) begin
+      held_lines[index] = fresh_line(0);
+      held_data[index] = random_line();
+      held_mask[index] = l2.random_mask() | 64'h1;
+      l2.push_write(held_lines[index], held_data[index], held_mask[index], 0);
+      held_expected[index] = merge_line(far_line(held_lines[index]), held_data[index], held_mask[index]);
+    end
     while (!(l2.idle())) @(posedge core_clk);
     #(200.0);
     pulse_reset(RX0, RESET_MIN);
     far0.slow_drain = 1'b0;
     wait_ready(3000.0, "discard");
+    lost = 0;
+    for (int index = 0; index < 40; index++) if (far_line(held_lines[index]) != held_expected[index]) lost++;
     wait_quiet(2000.0, "discard");
-    #(200.0);
+    #(STATUS_BOUND);
     ring_read(config_value, status);
-    $display("ring: %0d write-combine lines discarded", status[15:0]);
-    if (status[15:0] == 0 || status[15:0] > 40) fail($sformatf("ring: %0d lines discarded of 40 pending", status[15:0]));
+    $display("ring: %0d write-combine lines discarded, %0d of 40 lines lost at the far end", status[15:0], lost);
+    if (lost == 0) fail("ring: no held write was lost by the link reset");
+    if (status[15:0] != lost)
+      fail($sformatf("ring: %0d lines discarded, %0d lines lost and none released in flight", status[15:0], lost));
     if (status[39:32] !== 8'd5) fail($sformatf("ring: %0d link-down events after five link resets", status[39:32]));
 
-    // link_enable = 0 takes the link down at once and holds it, at several ring phases
+    // link_enable = 0 takes the link down through the snapshot handshake and holds it, at several ring phases
     for (int round = 0; round < 3; round++) begin
       init_before = far0.init_events;
       link_hold = 1'b1;
@@ -1322,7 +1796,7 @@ module ameland_d2d_tb;
       l2.read_percent = 30;
       #(random_real(0.0, 3.0 * RING_PERIOD));
       ring_write(config_of(1'b0, 9));
-      #(30.0);
+      #(ring_update_edge + LINK_ENABLE_BOUND - $realtime);
       link_hold_strict = 1'b1;
       #(round == 0 ? 1000.0 : 200.0);
       if (far_up !== 2'b00 || far0.init_events == init_before) fail("ring: link stayed up with link_enable 0");
@@ -1401,6 +1875,8 @@ module ameland_d2d_tb;
     repeat (5) @(posedge ring_clk);
     expect_config(config_of(1'b1, 4), "ring access during ring reset");
     $display("ring: accesses in ring reset ignored");
+
+    ring_discard_cases();
     finish_run();
   endtask
 
@@ -1420,10 +1896,15 @@ module ameland_d2d_tb;
     ring_phase = random_real(0.0, RING_PERIOD);
     rx0_period = 1.0 * (1.0 + random_real(-100.0, 100.0) * 1.0e-6);
     rx1_period = 1.0 * (1.0 + random_real(-100.0, 100.0) * 1.0e-6);
-    far0.rx_delay = random_real(0.37, 0.53);
-    far1.rx_delay = random_real(0.37, 0.53);
-    $display("bench: test %s, seed %0d, core period %0.4f ns, rx0 %0.6f ns, rx1 %0.6f ns", test, seed,
-             core_period, rx0_period, rx1_period);
+    far0.rx_delay = rx_change_delay();
+    far1.rx_delay = rx_change_delay();
+    far0.flight_in_next = random_range(0, 8);
+    far0.flight_out_next = random_range(0, 8);
+    far1.flight_in_next = random_range(0, 8);
+    far1.flight_out_next = random_range(0, 8);
+    $display("bench: test %s, seed %0d, core period %0.4f ns, rx0 %0.6f ns, rx1 %0.6f ns, flight %0d/%0d and %0d/%0d link clocks",
+             test, seed, core_period, rx0_period, rx1_period, far0.flight_in_next, far0.flight_out_next,
+             far1.flight_in_next, far1.flight_out_next);
     fork
       core_clock();
       tx_clock();

@@ -22,6 +22,12 @@ module d2d_far_end #(
   } entry_t;
 
   typedef struct {
+    logic [255:0] flit;
+    bit           fill_header;
+    logic [29:0]  addr;
+  } wire_flit_t;
+
+  typedef struct {
     logic [5:0]   index;
     logic [29:0]  addr;
     logic [511:0] data;
@@ -29,6 +35,10 @@ module d2d_far_end #(
     realtime      arrival;
     bit           bogus;
   } fill_t;
+
+  // The far end answers the third INIT of a run within this many link clocks at the pins.
+  localparam real TURNAROUND_LIMIT = 32.0;
+  localparam real LINK_PERIOD = 1.0;
 
   // settings
   real   latency_min = 20.0;
@@ -42,6 +52,17 @@ module d2d_far_end #(
   bit    junk = 1'b0;
   logic [63:0] rng = 64'h0123456789ABCDEF;
   logic [29:0] watch_addr = '1;
+  turnaround_t turnaround = TURN_RANDOM;
+  int    flight_in_next = 0;
+  int    flight_out_next = 0;
+
+  // flight on the wires, in link clocks each way
+  int           flight_in = 0;
+  int           flight_out = 0;
+  logic [255:0] tx_wire [$];
+  wire_flit_t   rx_wire [$];
+  bit           shown_fill = 1'b0;
+  logic [29:0]  shown_addr = '0;
 
   // request side
   request_state_t request_state = ST_DOWN;
@@ -65,6 +86,11 @@ module d2d_far_end #(
   int      current_beat = 0;
   int      credits_owed = 0;
   bit      ack_needed = 1'b0;
+  bit      ack_waiting = 1'b0;
+  realtime ack_deadline = 0.0;
+  realtime third_init_time = 0.0;
+  realtime init_end_time = 0.0;
+  real     turnaround_ns = 0.0;
   int      acks_sent = 0;
   bit      seen_init = 1'b0;
   bit      header_was_fill = 1'b0;
@@ -85,7 +111,14 @@ module d2d_far_end #(
   int      fills_sent = 0;
   realtime fill_sample [bit [29:0]];
   int      credits_sent = 0;
-  int      fills_cut = 0;
+  int      fills_completed_on_init = 0;
+  int      fills_cancelled = 0;
+  int      init_fill_position = 0;
+  realtime fill_end_time = -10.0;
+  real     turnaround_max = 0.0;
+  logic [29:0] data1_addr = '0;
+  realtime data1_time = 0.0;
+  int      read_count [bit [29:0]];
 
   // steady-state window, from one header to another
   realtime window_open = 0.0;
@@ -153,7 +186,22 @@ module d2d_far_end #(
     hold_fills = 1'b0;
   endtask
 
-  // INIT run: cancel everything and acknowledge
+  // time from the third INIT to the first INIT_ACK at the pins, random within the limit
+  function automatic real pick_turnaround();
+    int pick;
+    case (turnaround)
+      TURN_FAST: return 0.0;
+      TURN_SLOW: return TURNAROUND_LIMIT - 0.1;
+      default: begin
+        pick = random_word() % 4;
+        if (pick == 0) return 0.0;
+        if (pick == 1) return TURNAROUND_LIMIT - 0.1;
+        return random_real(0.0, TURNAROUND_LIMIT - 0.1);
+      end
+    endcase
+  endfunction
+
+  // INIT run: finish a started fill, cancel everything else and acknowledge
   function automatic void enter_init();
     request_state = ST_INIT;
     init_events++;
@@ -161,14 +209,26 @@ module d2d_far_end #(
     lone_init = 1'b0;
     pending_valid = 1'b0;
     pending_count = 0;
-    fills.delete();
     drain_times.delete();
-    if (current_active) fills_cut++;
-    current_active = 1'b0;
-    for (int index = 0; index < 64; index++) index_busy[index] = 1'b0;
+
+    // position of the INIT run in the fill stream: 0 before a waiting fill, 1 after the header, 2 after the
+    // first data flit, 3 just after the second, 4 no fill near
+    if (current_active) init_fill_position = current_beat;
+    else if ($realtime - fill_end_time < 1.5 * LINK_PERIOD) init_fill_position = 3;
+    else if (fills.size() > 0) init_fill_position = 0;
+    else init_fill_position = 4;
+    fills_cancelled += fills.size();
+    fills.delete();
+    if (current_active) fills_completed_on_init++;
+    for (int index = 0; index < 64; index++) begin
+      if (!(current_active && index == current.index)) index_busy[index] = 1'b0;
+    end
     writes_held = 0;
     credits_owed = 0;
     ack_needed = 1'b1;
+    ack_waiting = 1'b1;
+    third_init_time = $realtime;
+    ack_deadline = $realtime - flight_in * LINK_PERIOD + pick_turnaround();
     acks_sent = 0;
     seen_init = 1'b1;
     link_up = 1'b0;
@@ -193,6 +253,8 @@ module d2d_far_end #(
         fill.bogus = 1'b0;
         fills.push_back(fill);
         reads_received++;
+        if (read_count.exists(fill.addr)) read_count[fill.addr]++;
+        else read_count[fill.addr] = 1;
       end
     end
     pending_count = 0;
@@ -260,7 +322,8 @@ module d2d_far_end #(
           if (writes_held > WRITE_CREDITS)
             fail($sformatf("%s: write sent without a credit (%0d held)", name(), writes_held));
           write_headers++;
-          write_header_time = $realtime;
+          write_header_time = $realtime - flight_in * LINK_PERIOD;
+          for (int index = 0; index < pending_count; index++) if (pending[index].is_write) data1_addr = pending[index].addr;
           pending_mask = flit[137:74];
           pending_valid = 1'b1;
           request_state = ST_DATA0;
@@ -273,11 +336,23 @@ module d2d_far_end #(
     endcase
   endfunction
 
+  // Change the flight only while the wire carries nothing but INIT, where a flit more or less is harmless.
+  function automatic bit tx_wire_all_init();
+    foreach (tx_wire[index]) if (tx_wire[index] !== INIT_CODE) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // request side on the forwarded clock
   always @(posedge tx_fwd_clk) begin
     logic [255:0] flit;
     int prior_run;
-    flit = tx_data;
+    tx_wire.push_back(tx_data);
+    if (flight_in_next != flight_in && tx_wire_all_init()) begin
+      while (tx_wire.size() > flight_in_next + 1) void'(tx_wire.pop_front());
+      while (tx_wire.size() < flight_in_next + 1) tx_wire.push_front(INIT_CODE);
+      flight_in = flight_in_next;
+    end
+    flit = tx_wire.pop_front();
     prior_run = init_run;
     if (flit === INIT_CODE) init_run++;
     else init_run = 0;
@@ -290,6 +365,7 @@ module d2d_far_end #(
         if (flit !== INIT_CODE) begin
           if (acks_sent < 3) fail($sformatf("%s: adapter left INIT after %0d INIT_ACK flits", name(), acks_sent));
           last_init_run = prior_run;
+          init_end_time = $realtime;
           request_state = ST_HEADER;
           link_up = 1'b1;
           take_header(flit);
@@ -307,6 +383,7 @@ module d2d_far_end #(
             end
             ST_DATA1: begin
               data_high = flit;
+              data1_time = $realtime - flight_in * LINK_PERIOD;
               request_state = ST_HEADER;
             end
             default: ;
@@ -346,16 +423,7 @@ module d2d_far_end #(
     header_was_fill = 1'b0;
     if (!seen_init) return junk ? random_flit() : '0;
 
-    if (ack_needed) begin
-      if (acks_sent >= 3 && request_state != ST_INIT) begin
-        ack_needed = 1'b0;
-      end else begin
-        acks_sent++;
-        return INIT_ACK_CODE;
-      end
-    end
-
-    // data flits of the fill in progress
+    // data flits of the fill in progress, which an INIT run never cuts
     if (current_active) begin
       if (current_beat == 1) begin
         current_beat = 2;
@@ -363,11 +431,31 @@ module d2d_far_end #(
       end
       current_active = 1'b0;
       fills_sent++;
+      fill_end_time = $realtime;
       if (!current.bogus) begin
         filled_reads[current.addr].push_back(current.arrival);
         index_busy[current.index] = 1'b0;
       end
       return current.data[511:256];
+    end
+
+    // Idle headers without a credit until the turnaround is used up, then INIT_ACK for as long as INIT
+    // arrives, delayed by the same turnaround.
+    if (ack_needed) begin
+      if (ack_waiting) begin
+        if ($realtime + rx_delay + (flight_out + 1) * LINK_PERIOD <= ack_deadline) return '0;
+        ack_waiting = 1'b0;
+        turnaround_ns = $realtime + rx_delay + flight_out * LINK_PERIOD - (third_init_time - flight_in * LINK_PERIOD);
+        if (turnaround_ns > turnaround_max) turnaround_max = turnaround_ns;
+        if (turnaround_ns > TURNAROUND_LIMIT)
+          fail($sformatf("%s: first INIT_ACK %0.2f ns after the third INIT", name(), turnaround_ns));
+      end
+      if (acks_sent < 3 || request_state == ST_INIT ||
+          $realtime + rx_delay + (flight_out + flight_in) * LINK_PERIOD < init_end_time + turnaround_ns) begin
+        acks_sent++;
+        return INIT_ACK_CODE;
+      end
+      ack_needed = 1'b0;
     end
 
     // release write credits whose drain time has passed
@@ -404,13 +492,31 @@ module d2d_far_end #(
     return {4'h0, 6'b0, credit, 245'b0};
   endfunction
 
+  // Change the flight only over idle headers, which the adapter may see once more or once less.
+  function automatic bit rx_wire_all_idle();
+    foreach (rx_wire[index]) if (rx_wire[index].flit !== '0) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // fill side on the rx clock, changing after each edge as at the pins
   always @(posedge rx_clk) begin
-    logic [255:0] flit;
-    if (header_was_fill) fill_sample[header_addr] = $realtime;
-    flit = next_flit();
+    wire_flit_t entry;
+    wire_flit_t shown;
+    if (shown_fill) fill_sample[shown_addr] = $realtime;
+    entry.flit = next_flit();
+    entry.fill_header = header_was_fill;
+    entry.addr = header_addr;
+    rx_wire.push_back(entry);
+    if (flight_out_next != flight_out && !ack_needed && entry.flit === '0 && rx_wire_all_idle()) begin
+      while (rx_wire.size() > flight_out_next + 1) void'(rx_wire.pop_front());
+      while (rx_wire.size() < flight_out_next + 1) rx_wire.push_front(entry);
+      flight_out = flight_out_next;
+    end
+    shown = rx_wire.pop_front();
+    shown_fill = shown.fill_header;
+    shown_addr = shown.addr;
     #(rx_delay);
-    rx_data = flit;
+    rx_data = shown.flit;
   end
 
 endmodule

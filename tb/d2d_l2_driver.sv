@@ -73,6 +73,8 @@ module d2d_l2_driver (
   longint       lines = 0;
   longint       read_accept_cycle = -1;
   longint       write_accept_cycle = -1;
+  realtime      read_accept_time = 0.0;
+  realtime      write_accept_time = 0.0;
 
   initial begin
     rd_valid = 1'b0;
@@ -306,11 +308,13 @@ module d2d_l2_driver (
       if (rd_valid && rd_ready_seen) begin
         reads_sent++;
         read_accept_cycle = cycle;
+        read_accept_time = $realtime - DRIVE_DELAY;
         rd_valid = 1'b0;
       end
       if (wr_valid && wr_ready_seen) begin
         writes_sent++;
         write_accept_cycle = cycle;
+        write_accept_time = $realtime - DRIVE_DELAY;
         history[history_count % HISTORY] = wr_addr;
         history_count++;
         wr_valid = 1'b0;

@@ -84,6 +84,10 @@ module d2d_ref_model (
   realtime tx_fall = 0.0;
   realtime rx0_fall = 0.0;
   realtime rx1_fall = 0.0;
+  realtime core_high = 0.0;
+  realtime tx_high = 0.0;
+  realtime rx0_high = 0.0;
+  realtime rx1_high = 0.0;
 
   bit          beat_pending = 1'b0;
   logic [7:0]  beat_tag = '0;
@@ -110,6 +114,11 @@ module d2d_ref_model (
   always @(negedge tx_rst_n) tx_fall = $realtime;
   always @(negedge rx0_rst_n) rx0_fall = $realtime;
   always @(negedge rx1_rst_n) rx1_fall = $realtime;
+
+  // A pin that falls in the sampling step itself may not have updated its fall time yet.
+  function automatic realtime fall_time(input realtime fall, input realtime high);
+    return fall < high ? $realtime : fall;
+  endfunction
 
   function automatic logic [511:0] line_now(input logic [29:0] addr);
     if (full_line.exists(addr)) return full_line[addr];
@@ -328,11 +337,15 @@ module d2d_ref_model (
 
     // the core's registers take their reset values at the third edge after the pin falls
     if (core_rst_n !== 1'b0) core_low_edges = 0;
-    else if ($realtime - SAMPLE_DELAY > core_fall + 0.001) core_low_edges++;
+    else if ($realtime - SAMPLE_DELAY > fall_time(core_fall, core_high) + 0.001) core_low_edges++;
     core_long = core_low_edges >= CORE_RESET_EDGES;
-    link_long = (tx_rst_n === 1'b0 && $realtime - tx_fall >= LINK_ALLOWANCE) ||
-                (rx0_rst_n === 1'b0 && $realtime - rx0_fall >= LINK_ALLOWANCE) ||
-                (rx1_rst_n === 1'b0 && $realtime - rx1_fall >= LINK_ALLOWANCE);
+    link_long = (tx_rst_n === 1'b0 && $realtime - fall_time(tx_fall, tx_high) >= LINK_ALLOWANCE) ||
+                (rx0_rst_n === 1'b0 && $realtime - fall_time(rx0_fall, rx0_high) >= LINK_ALLOWANCE) ||
+                (rx1_rst_n === 1'b0 && $realtime - fall_time(rx1_fall, rx1_high) >= LINK_ALLOWANCE);
+    if (core_rst_n !== 1'b0) core_high = $realtime;
+    if (tx_rst_n !== 1'b0) tx_high = $realtime;
+    if (rx0_rst_n !== 1'b0) rx0_high = $realtime;
+    if (rx1_rst_n !== 1'b0) rx1_high = $realtime;
     if (core_long) armed = 1'b1;
 
     if (armed) begin

@@ -13,6 +13,7 @@ package d2d_tb_pkg;
   typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_POOL} generator_t;
   typedef enum int {CREDIT_AT_ONCE, CREDIT_HOLD, CREDIT_TRICKLE, CREDIT_RANDOM} credit_mode_t;
   typedef enum int {PICK_READY, PICK_NEWEST, PICK_RANDOM} pick_t;
+  typedef enum int {TURN_RANDOM, TURN_FAST, TURN_SLOW} turnaround_t;
 
   // Far-end memory of both modules, since every line lives in exactly one module.
   logic [511:0] far_mem [bit [29:0]];
