@@ -19,7 +19,7 @@ work=$build/eqcheck/$name
 
 for file in "$netlist" "$stages/hints.lec"; do
     if [ ! -f "$file" ]; then
-        echo "eqcheck: FAIL, missing $file"
+        echo "equivalence: FAIL, missing $file"
         exit 2
     fi
 done
@@ -30,7 +30,7 @@ for vt in LVT RVT SLVT; do
     for group in SEQ INVBUF SIMPLE AO OA; do
         found=$(ls "$kit_lib"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* 2>/dev/null | sort | head -1)
         if [ -z "$found" ]; then
-            echo "eqcheck: FAIL, no $group $vt library in $kit_lib"
+            echo "equivalence: FAIL, no $group $vt library in $kit_lib"
             exit 2
         fi
         libraries+=("$found")
@@ -43,26 +43,26 @@ done
 rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"
-echo "eqcheck: working in $work"
+echo "equivalence: working in $work"
 
 # write the reference without the scan outputs, which the chains drive only after layout
-echo "eqcheck: reference from the RTL"
+echo "equivalence: reference from the RTL"
 lib_options=()
 for library in "${libraries[@]}"; do
     lib_options+=(--lib "$library")
 done
 gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out \
     --findings in/ref.findings.txt -o in/ref.v $(cd "$root" && ls -d ${SYNTH_RTL:-rtl/*.v} | sed "s|^|$root/|") \
-    > ref.log 2>&1 || { tail -20 ref.log; echo "eqcheck: FAIL, no reference"; exit 2; }
+    > ref.log 2>&1 || { tail -20 ref.log; echo "equivalence: FAIL, no reference"; exit 2; }
 
 # take the scan outputs off a copy of the netlist too
-echo "eqcheck: netlist copy from $netlist"
+echo "equivalence: netlist copy from $netlist"
 python3 "$root/scripts/netlist_remove_port.py" --top "$top" --port scan_out "$netlist" in/net.v
 
 # list every clock; hold scan_en low so that the scan flops take their functional input
 # golden_x is dont_care because the reference reads past the end of 60-entry tables (findings "x Index"),
 # which the RTL never addresses; control_rule is off because the design has six clocks
-echo "eqcheck: job file"
+echo "equivalence: job file"
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -85,16 +85,16 @@ echo "eqcheck: job file"
     echo "log_file: eqcheck.log"
 } > job.yaml
 
-echo "eqcheck: running, $threads threads, at most $wall s"
+echo "equivalence: running, $threads threads, at most $wall s"
 set +e
 eqcheck --config job.yaml > run.log 2>&1
 status=$?
 set -e
 tail -25 run.log
 case $status in
-    0) echo "eqcheck: PASS, $name netlist equals the RTL" ;;
-    1) echo "eqcheck: FAIL, $name netlist differs from the RTL (exit 1)" ;;
-    2) echo "eqcheck: FAIL, no answer (exit 2)" ;;
-    *) echo "eqcheck: FAIL, could not run (exit $status)" ;;
+    0) echo "equivalence: PASS, $name netlist equals the RTL" ;;
+    1) echo "equivalence: FAIL, $name netlist differs from the RTL (exit 1)" ;;
+    2) echo "equivalence: FAIL, no answer (exit 2)" ;;
+    *) echo "equivalence: FAIL, could not run (exit $status)" ;;
 esac
 exit $status

@@ -20,3 +20,4 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV)
 
 # the layout tool at a thread count of the caller's, for checks that run beside the flow
 PNR_RUN_THREADS = $(PNR) -no_init -no_splash -threads $(1) -exit
+EQUIV_HOOK    := tools/eqcheck.sh
