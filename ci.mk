@@ -8,7 +8,7 @@ CI_DIR         := $(BUILD)/ci
 .PHONY: ci ci-function ci-early ci-flow test-route-gate
 
 # run every check that CI holds a landing to
-ci: ci-function ci-flow ci-early checks test-checks test-route-gate eqcheck
+ci: ci-function ci-flow ci-early checks test-checks test-route-gate equivalence
 	@echo "ci: all steps passed"
 
 # testbench, lock and mutants; an open item passes only when signoff/pending lists it

@@ -3,7 +3,6 @@
 REPORT_DIR     := $(BUILD)/reports
 NETLIST_DIR    := $(BUILD)/netlist
 SIM_HOOK       := tools/simulate.sh
-EQUIV_HOOK     := tools/eqcheck.sh
 VERIFY_THREADS := 4
 VERIFY_PNR      = $(call PNR_RUN_THREADS,$(VERIFY_THREADS))
 LANE_DOCUMENT  := doc/lane_table.rst
@@ -28,10 +27,10 @@ NETLIST_STAGE   = $(if $(and $(if $(VERIFY_STAGE),,1),$(shell [ -f $(FINAL_NETLI
     && echo 1)),final,$(LAYOUT_STAGE))
 LAYOUT_NETLIST  = $(NETLIST_DIR)/$(NETLIST_STAGE).v
 
-.PHONY: clock-check lane-table scan-sim fourstate eqcheck eqcheck-synth test-verify verify
+.PHONY: clock-check lane-table scan-sim fourstate equivalence equivalence-synth test-verify verify
 
 # every check of this file, as make signoff runs them
-verify: clock-check lane-table scan-sim fourstate eqcheck
+verify: clock-check lane-table scan-sim fourstate equivalence
 
 # find the last netlist: the final one without taps, fill and decap, or else the last database's, written where it is
 # older than its source
@@ -112,12 +111,12 @@ fourstate:
 	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/sim.log
 
 # the last netlist of the flow against the RTL, and the synthesized one
-eqcheck:
+equivalence:
 	$(layout_netlist)
 	EQUIV_THREADS=$(VERIFY_THREADS) $(EQUIV_HOOK) $(NETLIST_STAGE) $(LAYOUT_NETLIST)
 
-eqcheck-synth:
-	@test -f $(SYNTH_NETLIST) || { echo "eqcheck-synth: FAIL, missing $(SYNTH_NETLIST)"; exit 2; }
+equivalence-synth:
+	@test -f $(SYNTH_NETLIST) || { echo "equivalence-synth: FAIL, missing $(SYNTH_NETLIST)"; exit 2; }
 	EQUIV_THREADS=$(VERIFY_THREADS) $(EQUIV_HOOK) synth $(SYNTH_NETLIST)
 
 # each check must fail on its bad input

@@ -80,9 +80,9 @@ def main():
 
     # equivalence: the synthesized netlist with one AND turned into an OR; the checker may prove the difference
     # (exit 1) or find no relation between the registers (exit 2), and either fails the check
-    mutated = work / "eqcheck_and_as_or.v"
+    mutated = work / "equivalence_and_as_or.v"
     with open(mutated, "w") as output:
-        subprocess.run(["sed", "-f", str(CASES / "eqcheck_and_as_or.sed"), args.synth_netlist], stdout=output, check=True)
+        subprocess.run(["sed", "-f", str(CASES / "equivalence_and_as_or.sed"), args.synth_netlist], stdout=output, check=True)
     changed = [line for line in mutated.read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
     original = [line for line in Path(args.synth_netlist).read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
     if len(changed) != len(original) + 1:
@@ -90,7 +90,7 @@ def main():
         results.append(False)
     else:
         results.append(run("equivalence of a netlist with an AND turned into an OR",
-                           [args.equivalence, "test_and_as_or", str(mutated)], (1, 2), "eqcheck: FAIL"))
+                           [args.equivalence, "test_and_as_or", str(mutated)], (1, 2), "equivalence: FAIL"))
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
