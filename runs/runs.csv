@@ -5,3 +5,5 @@ place-1,c32adc9,placement,7.4,0,-14.7,,,35635,ENTRIES 64; core_clk SS ideal cloc
 flow-13,ff527ed,final,1.3,0,4.5,0,1204,23438,extracted by the layout tool; router count includes 1032 notch-pin markers
 flow-15,26a6d81,final,0.9,0,4.5,0,1061,23438,whole sign-off run full1 on this layout: 32 sign-off routing markers on M6
 flow-final2,working tree after 26a6d81,final,9.1,0,5.7,0,2064,22379,pins inside the die; sign-off run full2: routing and lvs clean
+flow-19,86957e0,final,8.9,0,3.9,0,2064,23400,fence on the corner side; sign-off routing item passes; rx lane skew 6.2 ps
+ci-local,2906cb7,final,8.88,0,3.9,0,2064,,make ci end to end at 8 threads: function OPEN (mutants 25 of 30), route gate, early, checks and equivalence pass
