@@ -911,6 +911,9 @@ module ameland_d2d_tb;
       // sixteen lines go on the credits, the other 57 wait in the write-combine entries
       foreach (lines[index]) begin
         lines[index] = fresh_line(module_select);
+
+        // alternate address bit 16, with bit 2 keeping the module
+        if (lines[index][16] != index % 2) lines[index] = lines[index] ^ 30'h10004;
         l2.push_write(lines[index], random_line(), l2.random_mask() | 64'h1, 0);
       end
       wait_core(200);
@@ -1500,6 +1503,16 @@ module ameland_d2d_tb;
       probe_traffic("after a reset in a fill event");
     end
     $display("reset_lengths: resets in each cycle of a fill event done");
+
+    // a second link reset while link control releases the first, in each few ns after the pin rises
+    for (int offset = 0; offset < 30; offset++) begin
+      pulse_reset(TX, RESET_MIN);
+      #(4.0 * offset + random_real(0.0, 4.0));
+      pulse_reset(offset % 3 == 0 ? RX0 : offset % 3 == 1 ? RX1 : TX, RESET_MIN);
+      wait_ready(3000.0, "reset during the release");
+      probe_traffic("after a reset during the release");
+    end
+    $display("reset_lengths: link resets during the release of a link reset done");
     finish_run();
   endtask
 
@@ -1815,7 +1828,7 @@ module ameland_d2d_tb;
 
     // ring updates in each ring cycle around link-up
     for (int offset = -2; offset <= 7; offset++) begin
-      run_length = offset % 2 ? 3 : 12;
+      run_length = offset % 2 ? 3 : offset % 4 == 0 ? 15 : 12;
       @(posedge ring_clk);
       #(1.0);
       fork
