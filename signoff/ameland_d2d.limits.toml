@@ -110,3 +110,9 @@ max = 9
 figure = "macro_area_um2"
 min = 8134.0
 max = 8134.6
+
+# outline at RTL freeze: the bounding box of the L, sized for 63% utilization of cells, taps and macros over the L
+[[goal]]
+figure = "die_area_um2"
+min = 46650
+max = 47600
