@@ -121,7 +121,7 @@ $(ROUTE_OUT): $(ROUTE_DIR)/inputs.md5
 route: $(ROUTE_OUT)
 
 # final DEF, netlist, GDS and pictures
-FINAL_INPUTS := $(ROUTE_OUT) flow/finish.tcl flow/gds_merge.py flow/image.tcl flow/load.tcl tools/tools.mk
+FINAL_INPUTS := $(ROUTE_OUT) flow/finish.tcl flow/gds_merge.py flow/layout_picture.py flow/load.tcl tools/tools.mk
 FINAL_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS ROUTE_FILL_CELLS FINAL_GDS_ALLOW_EMPTY FINAL_PIN_DATATYPE \
     FINAL_DRAWN_DATATYPE IMAGE_FILES
 FINAL_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -138,9 +138,9 @@ $(FINAL_OUT): $(FINAL_DIR)/inputs.md5
 	    --lef $(FINAL_LEF) --gds $(FINAL_GDS) --allow-empty '$(FINAL_GDS_ALLOW_EMPTY)' \
 	    --pin-datatype $(FINAL_PIN_DATATYPE) --drawn-datatype $(FINAL_DRAWN_DATATYPE) --out $@.new \
 	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILES="$(IMAGE_FILES)" \
-	    $(IMAGE_RUN) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
-	@grep -E '^(finish|gds|image):' $(FINAL_DIR)/finish.log $(FINAL_DIR)/gds.log $(FINAL_DIR)/image.log
+	$(LAYOUT_PYTHON) flow/layout_picture.py --def $(FINAL_DIR)/$(DESIGN).def --lef $(filter-out %tech_1x_201209.lef,$(FINAL_LEF)) \
+	    --out $(IMAGE_FILES) > $(FINAL_DIR)/image.log 2>&1 || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+	@grep -E '^(finish|gds|picture):' $(FINAL_DIR)/finish.log $(FINAL_DIR)/gds.log $(FINAL_DIR)/image.log
 	@mv $@.new $@
 
 finish: $(FINAL_OUT)
