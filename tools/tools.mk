@@ -9,8 +9,6 @@ PNR_RUN       = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_SETUP    := tools/pnr_setup.tcl
 export PNR_SETUP
 
-IMAGE        := openroad
-IMAGE_RUN     = QT_QPA_PLATFORM=offscreen $(IMAGE) -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_PYTHON := python3
 
 SIM          := poppy
