@@ -18,7 +18,9 @@ proc on_track {layer_name value vertical} {
 }
 
 # move a pin inward by half its depth, since place_pin centres it on the location: its outer end then lies on the
-# edge, and no part of it outside the die or in the notch
+# edge, and no part of it outside the die or in the notch. The router takes the notch for an obstruction and marks
+# each notch pin twice, for the touch and the end-of-line space. Keep the pins flush all the same, because the
+# router clears them only 72 nm off the edge, the wide-metal spacing, where they no longer meet the PHY.
 proc flush_inside {port edge layer location} {
     set box [lindex [[lindex [[$::block findBTerm $port] getBPins] 0] getBoxes] 0]
     set half_x [expr {([$box xMax] - [$box xMin]) / 2.0 / $::dbu}]
