@@ -44,6 +44,88 @@ def read_route_summary(path):
     return counts
 
 
+def read_die(path):
+    # take the die outline from the DEF's header, in microns
+    units = None
+    text = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("DIEAREA") or text:
+                text += line
+                if ";" in line:
+                    break
+            if line.startswith("COMPONENTS"):
+                break
+    if units is None or not text:
+        sys.exit(f"route gate: FAIL, {path} has no UNITS or DIEAREA line")
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    return points
+
+
+def notch_edges(points):
+    # the edges of a polygon die that are not on its bounding box
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    edges = []
+    for index, (x0, y0) in enumerate(points):
+        x1, y1 = points[(index + 1) % len(points)]
+        if x0 == x1 and x0 not in (min(xs), max(xs)):
+            edges.append((x0, min(y0, y1), x0, max(y0, y1)))
+        elif y0 == y1 and y0 not in (min(ys), max(ys)):
+            edges.append((min(x0, x1), y0, max(x0, x1), y0))
+    return edges
+
+
+def read_markers(path):
+    markers = []
+    marker = None
+    box = re.compile(r"bbox = \((-?[0-9.]+), (-?[0-9.]+)\) - \((-?[0-9.]+), (-?[0-9.]+)\) on Layer (\S+)")
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if line.startswith("violation type:"):
+                marker = {"type": line.split(":", 1)[1].strip()}
+                markers.append(marker)
+            elif line.startswith("srcs:") and marker is not None:
+                marker["sources"] = line.split(":", 1)[1].split()
+            elif line.startswith("bbox") and marker is not None:
+                match = box.match(line)
+                if not match:
+                    sys.exit(f"route gate: FAIL, unparsed line in {path}: {line}")
+                marker["box"] = tuple(float(value) for value in match.groups()[:4])
+                marker["layer"] = match.group(5)
+            else:
+                sys.exit(f"route gate: FAIL, unparsed line in {path}: {line}")
+    for marker in markers:
+        if "box" not in marker or "sources" not in marker:
+            sys.exit(f"route gate: FAIL, a {marker['type']} marker in {path} has no sources or box")
+    return markers
+
+
+def at_notch(marker, edges, tolerance=0.0015):
+    # a marker between one net and an obstruction, drawn on a notch edge or as a strip 1 nm to each side of it
+    nets = [source for source in marker["sources"] if source.startswith("net:")]
+    obstructions = [source for source in marker["sources"] if source.startswith("obstruction")]
+    if len(nets) != 1 or not obstructions:
+        return False
+    x0, y0, x1, y1 = marker["box"]
+    for ex0, ey0, ex1, ey1 in edges:
+        if ex0 == ex1 and abs(x0 - ex0) <= tolerance and abs(x1 - ex0) <= tolerance \
+                and y0 >= ey0 - tolerance and y1 <= ey1 + tolerance:
+            return True
+        if ey0 == ey1 and abs(y0 - ey0) <= tolerance and abs(y1 - ey0) <= tolerance \
+                and x0 >= ex0 - tolerance and x1 <= ex1 + tolerance:
+            return True
+    return False
+
+
 def read_timing(path):
     rows = []
     with open(path) as handle:
@@ -68,8 +150,13 @@ def main():
     parser.add_argument("--route", required=True, help="the route stage's summary")
     parser.add_argument("--timing", required=True, help="the route stage's timing table")
     parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--drc", help="the router's marker report (default: beside the summary)")
+    parser.add_argument("--def", dest="def_file", help="the routed DEF, for the die outline (default: beside the summary)")
     parser.add_argument("--design", default="ameland_d2d")
     args = parser.parse_args()
+    stem = args.route[:-len(".route.txt")] if args.route.endswith(".route.txt") else args.route
+    args.drc = args.drc or stem + ".drc.rpt"
+    args.def_file = args.def_file or stem + ".def"
 
     pending = read_pending(args.pending)
     counts = read_route_summary(args.route)
@@ -85,8 +172,21 @@ def main():
     allowed = allowed_markers(pending)
     if violations and allowed is None:
         failures.append(f"{violations} router violations, and signoff/pending has no route_markers row")
-    elif violations > (allowed or 0):
-        failures.append(f"{violations} router violations, more than the {allowed} that signoff/pending lists")
+    elif violations:
+        # the row covers only the pins that touch the notch, which the router takes for an obstruction
+        markers = read_markers(args.drc)
+        if len(markers) != violations:
+            sys.exit(f"route gate: FAIL, {args.drc} holds {len(markers)} markers, the summary {violations}")
+        edges = notch_edges(read_die(args.def_file))
+        notch = [marker for marker in markers if at_notch(marker, edges)]
+        stray = [marker for marker in markers if not at_notch(marker, edges)]
+        print(f"route gate: {len(notch)} markers between a pin and the notch, {len(stray)} elsewhere")
+        if len(notch) > allowed:
+            failures.append(f"{len(notch)} router markers at the notch, more than the {allowed} that signoff/pending lists")
+        if stray:
+            first = stray[0]
+            failures.append(f"{len(stray)} router markers away from the notch edges, which the route_markers row "
+                            f"does not cover (first: {first['type']} on {first['layer']} at {first['box']})")
 
     overflow = int(counts.get("global route overflow", -1))
     if overflow < 0:
