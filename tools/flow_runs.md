@@ -297,3 +297,27 @@ flow/place.tcl now moves only the 512 rx capture registers, each to the row of i
 TNS is 0 in every group at both corners. Routed trees at SS: core_clk 250.3 / 268.6 / 297.5 ps, spread 47.2 ps; tx_clk spread 36.6 ps; rx0_clk 169.7 to 180.8 ps; rx1_clk 198.2 to 216.4 ps. 8,980 HB cells, cell and macro area 23,400 um2. Sign-off's routing item on the routed DEF: PASS, 6 of 6 items, wire 1,115,900 um, while the router reports its 2,064 notch markers. Extraction now runs without faults allowed. The GDS's bounding box is 0 to 217.08 um. `make scan-sim` on the final netlist: `SCAN PASS 4106 bits checked through 16 chains`.
 
 Open: five tx lanes (module 0 lanes 8 and 15, module 1 lanes 4, 5 and 7) spread their data against the forwarded clock by 31 to 49 ps at SS, from the placement of their lane registers and output drivers. Holding those at the pins (run 18) broke the trees, so they need a gentler constraint. In a capture cycle one bit is still lost at each rise-to-fall step of a chain (chains 14 and 15): the last rising flop's captured bit is overwritten on the first shift edge before the first falling flop samples it, unless scan_en rises before the capture's falling edge, which then loses the falling flop's own bit. The scan simulation shifts only and does not show this. Unchecked: shift-mode timing of the new lockup latches (the flow times func only), the clock-pin slew at typical, and sign-off items other than routing.
+
+## Run notch1: the router's markers at the notch pins
+
+Cause. The route log of flow run 19 gives all 2,064 markers in one line, `[WARNING DRT-9950] 2064 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: rx0_clk). No wire mends them.` The marker report holds 1,032 `Short` and 1,032 `Lef58SpacingEndOfLine` markers, each between a port's net and `obstruction:`, one of each for the 517 pins on the vertical notch edge (x 108.540 um, M4 and M6) and the 515 on the horizontal one (y 108.540 um, M5 and M7), so 259, 258, 258 and 257 of each kind on M4 to M7. The short is drawn as a strip 1 nm to each side of the edge over the pin's width (rx0_rst_n, `(108.5390, 1.9680) - (108.5410, 1.9920) on Layer M4`), the end-of-line marker on the edge over the pin's width and the rule's 40 nm WITHIN to each side (`(108.5400, 1.9280) - (108.5400, 2.0320)`). laypnr thus puts an obstruction over the notch on every routing layer, counts a pin that touches it as a short, and holds the pin's end to the LEF's end-of-line spacing (24 nm on M4 and M5, 32 nm on M6, 30 nm on M7) from it. Its place_pins help says the same of -notch_edges: "Pins also go to the inner edges of a polygon die, where check_drc marks them".
+
+Experiment. A script in the build folder (not committed) read flow run 19's tree-stage database in laypnr at 2 threads, redrew the 1,032 notch pins with odb, and ran `drt::check_drc -box` over a 2 um strip along each notch edge (0.1 s a strip). With the pins as flow/pins.tcl places them it gives the route stage's count and kinds exactly, because the markers lie between fixed shapes and no wire takes part.
+
+| Notch pins | markers of laypnr's checker at the notch |
+|---|---|
+| flush with the edge (flow run 19) | 2,064 (1,032 Short, 1,032 Lef58SpacingEndOfLine) |
+| centred on the edge, half in the notch (runs 12 to 15) | 1,032 Short |
+| flush, 120 nm wide | 1,547 (1,032 Short, 515 Width on M6 and M7, whose width table has no 120 nm) |
+| 1 nm off the edge | 2,064 (1,032 Metal Spacing, 1,032 Lef58SpacingEndOfLine) |
+| 24, 32 and 30 nm off, the end-of-line spacing | 1,032 Metal Spacing |
+| 48 nm or 71 nm off | 1,032 Metal Spacing |
+| 72 nm off | 0 |
+
+The obstruction counts as wide metal, so a pin must keep the spacing table's 72 nm for widths of 25 nm and up (33 nm and up on M6 and M7) from the edge. Every pin that reaches the notch edge is therefore marked, and the count follows the number of pins, not the routing. The pins stay flush: 72 nm inside they would no longer meet the PHY at the edge.
+
+Legality. `signoff run signoff/ameland_d2d.toml --only routing -j 2` on flow run 19's final DEF (copied from build_r3, 697 s): PASS, 6 of 6 items, `rules` 0 violations, `shorts` 0, `inside` 0 nets with a pin wholly outside the die. Run full2's DEF has the same 2,012 pin shapes as flow run 19's (PINS sections compared), and the kit's DRC deck found no violation in it (258 rules). Flow run 19's GDS has no metal or via in the notch, only one shape on 31/0 of the notch's size, which no rule of the deck reads.
+
+Route gate: `route gate: 2064 markers between a pin and the notch, 0 elsewhere` on flow run 19, PASS; on tests/cases/route_gate_stray it fails with `1 router markers away from the notch edges`.
+
+Unchecked: a detailed route with the pins 72 nm off the edge (only the checker was run), and the DRC deck on flow run 19's own GDS.
