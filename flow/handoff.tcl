@@ -1,27 +1,71 @@
 # Hand-off views
 
 source $::env(FLOW_DIR)/load.tcl
-set corner $::env(HANDOFF_CORNER)
-set out $::env(HANDOFF_DIR)/$::env(DESIGN)
-read_kit $corner
-read_db $::env(STAGE_INPUT)
+source $::env(FLOW_DIR)/report.tcl
+set step $::env(HANDOFF_STEP)
+set dir $::env(HANDOFF_DIR)
+set out $dir/$::env(DESIGN)
+set work $dir/work
+set rules $::env(KIT_DIR)/rcx_patterns.rules
 
-# extract the routed wires with the kit's one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-if {$corner eq "slow"} {
-    write_spef $out.spef
-    puts "handoff: wrote $out.spef"
+# constraints of one mode with the port budgets resolved after the tree, as the route stage reads them with both
+# corners loaded, and that session's slack by path group for the read-back
+if {$step eq "constraints"} {
+    set mode $::env(HANDOFF_MODE)
+    set ::clock_tree_built 1
+    read_kit {slow fast}
+    read_db $::env(HANDOFF_DB)
+    read_sdc $::env(HANDOFF_SDC_SOURCE)
+    source $::env(KIT_DIR)/setRC.tcl
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp -digits 4 $work/$mode.timer.sdc
+    puts "handoff: wrote $work/$mode.timer.sdc"
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -for_timing -ext_model_file $rules
+    set ::env(STAGE_DIR) $work/$mode
+    file mkdir $::env(STAGE_DIR)
+    write_timing_table
+    puts "handoff: wrote $::env(STAGE_DIR)/$::env(DESIGN).timing.txt"
 }
 
-# time the block from constraints without the ports' driving cells, which the model would count into every arc
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name $::env(DESIGN)_$corner $out.$corner.lib
-puts "handoff: wrote $out.$corner.lib"
+# one corner's parasitics and timing model, in a session of its own so that no other corner's delays mix in
+if {$step eq "corner"} {
+    set corner $::env(HANDOFF_CORNER)
+    read_kit $corner
+    read_db $::env(HANDOFF_DB)
 
-# write the abstract once, with the L outline and the pins
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out.lef
-    puts "handoff: wrote $out.lef"
+    # extract the routed wires with the kit's one set of rules, the same at every corner
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $out.$corner.spef
+    puts "handoff: wrote $out.$corner.spef"
+
+    # time the block from constraints without the ports' driving cells, which the model would count into every arc
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name $::env(DESIGN)_$corner $out.$corner.lib
+    puts "handoff: wrote $out.$corner.lib"
+
+    # write the abstract once, with the pins and the supply pins; its obstruction fills the box on every layer
+    if {$corner eq "slow"} {
+        write_abstract_lef -bloat_occupied_layers $work/abstract.lef
+        puts "handoff: wrote $work/abstract.lef"
+    }
+}
+
+# read the hand-off netlist, parasitics and one mode's constraints back and time them as the route stage does
+if {$step eq "timing"} {
+    set mode $::env(HANDOFF_MODE)
+    read_kit {slow fast}
+    read_verilog $out.v
+    link_design $::env(DESIGN)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out.$corner.spef
+    }
+    read_sdc $::env(HANDOFF_SDC)
+    set ::env(STAGE_DIR) $work/readback/$mode
+    file mkdir $::env(STAGE_DIR)
+    write_timing_table
+    puts "handoff: wrote $::env(STAGE_DIR)/$::env(DESIGN).timing.txt"
 }
