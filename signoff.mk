@@ -79,3 +79,7 @@ handoff: $(HANDOFF_LAYOUT)
 	    --phy-view views/d2d_phy.v | tee -a $(HANDOFF_CHECKS) | grep -E 'FAIL|PASS'; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	echo "handoff: PASS, views in $(HANDOFF_DIR), read back in $$(( $$(date +%s) - start )) s"
+
+# the bump order and the read-back timing checks must fail on their bad cases
+test-handoff:
+	$(PYTHON) scripts/test_handoff.py
