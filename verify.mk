@@ -6,6 +6,8 @@ SIM_HOOK       := tools/simulate.sh
 VERIFY_THREADS := 4
 VERIFY_PNR      = $(call PNR_RUN_THREADS,$(VERIFY_THREADS))
 LANE_DOCUMENT  := doc/lane_table.rst
+LAYOUT_RUN     ?=
+LAYOUT_COMMIT  ?=
 SCAN_REPORT    := $(BUILD)/place/$(DESIGN).scan_chains.txt
 SYNTH_NETLIST  := $(BUILD)/synth/$(DESIGN).v
 SIM_LIBERTY     = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -77,7 +79,8 @@ clock-check:
 	done
 	tclsh scripts/clock_report.tcl
 
-# lane margins and skew at both corners; the table is written even where a lane is outside its budget
+# lane margins and skew at both corners; the table is written even where a lane is outside its budget, and names the
+# flow run and commit of the layout given as LAYOUT_RUN and LAYOUT_COMMIT
 lane-table:
 	$(layout_parasitics)
 	@for corner in slow fast; do \
@@ -87,7 +90,7 @@ lane-table:
 	        || { tail -20 $(REPORT_DIR)/lane_table.$$corner.log; exit 1; }; \
 	    grep '^lane:' $(REPORT_DIR)/lane_table.$$corner.log; \
 	done
-	LANE_DOCUMENT=$(LANE_DOCUMENT) tclsh scripts/lane_table.tcl
+	LANE_DOCUMENT=$(LANE_DOCUMENT) LANE_RUN="$(LAYOUT_RUN)" LANE_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/lane_table.tcl
 
 # shift a pattern through every chain of the last netlist
 scan-sim:
