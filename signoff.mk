@@ -33,7 +33,7 @@ define handoff_session
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 endef
 
-.PHONY: handoff test-handoff
+.PHONY: handoff test-handoff bump-order-table
 handoff: SHELL := /bin/bash
 handoff: $(HANDOFF_LAYOUT)
 	@for file in $(HANDOFF_FILES); do test -f $$file || { echo "handoff: FAIL, missing $$file"; exit 2; }; done
@@ -83,3 +83,9 @@ handoff: $(HANDOFF_LAYOUT)
 # the bump order and the read-back timing checks must fail on their bad cases
 test-handoff:
 	$(PYTHON) scripts/test_handoff.py
+
+# the bump order table of the integration notes, from the final DEF of the layout in build/
+bump-order-table:
+	$(PYTHON) scripts/check_bump_order.py --def $(FINAL_DIR)/$(DESIGN).def --bump-order $(PIN_BUMP_ORDER) \
+	    --phy-view views/d2d_phy.v --document doc/integration.rst \
+	    --source "the final DEF of flow run $(or $(LAYOUT_RUN),unnamed) (commit $(or $(LAYOUT_COMMIT),not named))"
