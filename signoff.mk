@@ -80,9 +80,9 @@ handoff: $(HANDOFF_LAYOUT)
 	[ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	echo "handoff: PASS, views in $(HANDOFF_DIR), read back in $$(( $$(date +%s) - start )) s"
 
-# the bump order and the read-back timing checks must fail on their bad cases
+# the bump order, abstract, hand-off SDC and read-back timing checks must fail on their bad cases
 test-handoff:
-	$(PYTHON) scripts/test_handoff.py
+	$(PYTHON) scripts/test_handoff.py --kit-dir $(KIT_DIR)
 
 # the bump order table of the integration notes, from the final DEF of the layout in build/
 bump-order-table:

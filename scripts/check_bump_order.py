@@ -48,9 +48,11 @@ def read_def(path):
                     continue
                 if words[0] == "-":
                     name = words[1].replace("\\", "")
-                    pin = pins.setdefault(name, {"direction": "", "layers": set(), "places": []})
+                    pin = pins.setdefault(name, {"direction": "", "use": "", "layers": set(), "places": []})
                 elif words[0] == "DIRECTION":
                     pin["direction"] = words[1].lower()
+                elif words[0] == "USE":
+                    pin["use"] = words[1].lower()
                 elif words[0] == "LAYER":
                     pin["layers"].add(words[1])
                 elif words[0] in ("FIXED", "PLACED", "COVER"):
