@@ -78,7 +78,7 @@ handoff: $(HANDOFF_LAYOUT)
 	$(PYTHON) scripts/check_bump_order.py --def $(HANDOFF_DIR)/$(DESIGN).def --bump-order $(PIN_BUMP_ORDER) \
 	    --phy-view views/d2d_phy.v | tee -a $(HANDOFF_CHECKS) | grep -E 'FAIL|PASS'; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
-	echo "handoff: PASS, views in $(HANDOFF_DIR), read back in $$(( $$(date +%s) - start )) s"
+	echo "handoff: PASS, views built in $(HANDOFF_DIR) and read back in $$(( $$(date +%s) - start )) s"
 
 # the bump order, abstract, hand-off SDC and read-back timing checks must fail on their bad cases
 test-handoff:
