@@ -57,13 +57,16 @@ handoff: $(HANDOFF_LAYOUT)
 	$(PYTHON) scripts/abstract_lef.py --lef $(HANDOFF_WORK)/abstract.lef --def $(FINAL_DIR)/$(DESIGN).def \
 	    --obstruct $(HANDOFF_OBSTRUCT) --out $(HANDOFF_DIR)/$(DESIGN).lef || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
-	    $(call handoff_session,$$mode.readback,HANDOFF_STEP=timing HANDOFF_MODE=$$mode \
-	        HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc); \
 	    reference=$(HANDOFF_WORK)/$$mode/$(DESIGN).timing.txt; \
 	    [ $$mode = func ] && reference=$(ROUTE_DIR)/$(DESIGN).timing.txt; \
-	    $(PYTHON) scripts/compare_timing.py --label "timing $$mode" --reference $$reference \
-	        --readback $(HANDOFF_WORK)/readback/$$mode/$(DESIGN).timing.txt | tee -a $(HANDOFF_CHECKS); \
-	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	    for corners in slow_fast slow fast; do \
+	        $(call handoff_session,$$mode.readback.$$corners,HANDOFF_STEP=timing HANDOFF_MODE=$$mode \
+	            HANDOFF_CORNERS="$${corners/_/ }" HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc); \
+	        $(PYTHON) scripts/compare_timing.py --label "timing $$mode $${corners/_/ and }" --reference $$reference \
+	            --corners $${corners/_/ } --readback $(HANDOFF_WORK)/readback/$$mode.$$corners/$(DESIGN).timing.txt \
+	            | tee -a $(HANDOFF_CHECKS); \
+	        [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	    done; \
 	done; \
 	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PLACER) scripts/read_views.tcl > $(HANDOFF_WORK)/views_placer.log 2>&1; \
 	status=$$?; grep '^views:' $(HANDOFF_WORK)/views_placer.log >> $(HANDOFF_CHECKS); \

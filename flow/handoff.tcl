@@ -54,18 +54,29 @@ if {$step eq "corner"} {
     }
 }
 
-# read the hand-off netlist, parasitics and one mode's constraints back and time them as the route stage does
+# read the hand-off netlist, parasitics and one mode's constraints back and time them as the route stage does, with
+# both corners loaded or one alone
 if {$step eq "timing"} {
     set mode $::env(HANDOFF_MODE)
-    read_kit {slow fast}
+    set corners $::env(HANDOFF_CORNERS)
+    if {[llength $corners] == 1} {
+        define_corners {*}$corners
+    }
+    read_kit $corners
     read_verilog $out.v
     link_design $::env(DESIGN)
-    foreach corner {slow fast} {
+    foreach corner $corners {
         read_spef -corner $corner $out.$corner.spef
     }
     read_sdc $::env(HANDOFF_SDC)
-    set ::env(STAGE_DIR) $work/readback/$mode
+    set ::env(STAGE_DIR) $work/readback/$mode.[join $corners _]
     file mkdir $::env(STAGE_DIR)
-    write_timing_table
+    set table [open $::env(STAGE_DIR)/$::env(DESIGN).timing.txt w]
+    puts $table [format "%-6s %-5s %-12s %8s %12s %7s" corner check clock wns_ps tns_ps ends]
+    foreach corner $corners {
+        clock_slacks $corner max $table
+        clock_slacks $corner min $table
+    }
+    close $table
     puts "handoff: wrote $::env(STAGE_DIR)/$::env(DESIGN).timing.txt"
 }

@@ -33,9 +33,12 @@ def main():
     parser.add_argument("--readback", required=True)
     parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--label", default="timing")
+    parser.add_argument("--corners", nargs="+", help="compare only these corners of the reference")
     args = parser.parse_args()
 
     reference = read_table(args.reference)
+    if args.corners:
+        reference = {key: value for key, value in reference.items() if key[0] in args.corners}
     readback = read_table(args.readback)
     failures = 0
     largest = 0.0
