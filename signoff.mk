@@ -75,8 +75,9 @@ handoff: $(HANDOFF_LAYOUT)
 	status=$$?; grep '^views:' $(HANDOFF_WORK)/views_timer.log >> $(HANDOFF_CHECKS); \
 	[ $$status -eq 0 ] || { tail -20 $(HANDOFF_WORK)/views_timer.log; exit 1; }; \
 	grep -h 'PASS' $(HANDOFF_WORK)/views_placer.log $(HANDOFF_WORK)/views_timer.log; \
-	$(HANDOFF_PYTHON) scripts/read_gds.py --gds $(HANDOFF_DIR)/$(DESIGN).gds --top $(DESIGN) --size-um 217.08 \
-	    --pin-datatype $(FINAL_PIN_DATATYPE) --tech $(KIT_DIR)/KLayout/asap7.lyt | tee -a $(HANDOFF_CHECKS) | grep -v '^gds: top'; \
+	$(HANDOFF_PYTHON) scripts/read_gds.py --gds $(HANDOFF_DIR)/$(DESIGN).gds --top $(DESIGN) \
+	    --def $(HANDOFF_DIR)/$(DESIGN).def --pin-datatype $(FINAL_PIN_DATATYPE) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    | tee -a $(HANDOFF_CHECKS) | grep -v '^gds: top'; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	$(PYTHON) scripts/check_bump_order.py --def $(HANDOFF_DIR)/$(DESIGN).def --bump-order $(PIN_BUMP_ORDER) \
 	    --phy-view views/d2d_phy.v | tee -a $(HANDOFF_CHECKS) | grep -E 'FAIL|PASS'; \

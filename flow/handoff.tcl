@@ -8,8 +8,8 @@ set out $dir/$::env(DESIGN)
 set work $dir/work
 set rules $::env(KIT_DIR)/rcx_patterns.rules
 
-# constraints of one mode with the port budgets resolved after the tree, as the route stage reads them with both
-# corners loaded, and that session's slack by path group for the read-back
+# write one mode's constraints with the port budgets resolved after the tree, read as the route stage reads them with
+# both corners loaded, and that session's slack by path group for the read-back
 if {$step eq "constraints"} {
     set mode $::env(HANDOFF_MODE)
     set ::clock_tree_built 1
@@ -29,7 +29,7 @@ if {$step eq "constraints"} {
     puts "handoff: wrote $::env(STAGE_DIR)/$::env(DESIGN).timing.txt"
 }
 
-# one corner's parasitics and timing model, in a session of its own so that no other corner's delays mix in
+# write one corner's parasitics and timing model, in a session of its own so that no other corner's delays mix in
 if {$step eq "corner"} {
     set corner $::env(HANDOFF_CORNER)
     read_kit $corner

@@ -220,7 +220,8 @@ def table(edges, placed, pins, source):
                 end += 1
             group = bumps[start:end + 1]
             first, last = group[0]["adapter_port"], group[-1]["adapter_port"]
-            adapter = first if first == last else f"{first.split('[')[0]}[{last.split('[')[1][:-1]}:{first.split('[')[1]}"
+            bus, low, high = first.split("[")[0], first.split("[")[-1][:-1], last.split("[")[-1][:-1]
+            adapter = first if first == last else f"{bus}[{high}:{low}]"
             layers = sorted({layer for row in group for layer in pins.get(row["adapter_port"], {}).get("layers", ())})
             at = [distance[row["adapter_port"]] for row in group if row["adapter_port"] in distance]
             span = "" if not at else f"{min(at):.2f}" if len(at) == 1 else f"{min(at):.2f} to {max(at):.2f}"

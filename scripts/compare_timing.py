@@ -46,7 +46,8 @@ def main():
         name = " ".join(key)
         if key not in reference or key not in readback:
             failures += 1
-            print(f"{args.label}: FAIL, group {name} is only in {args.reference if key in reference else args.readback}")
+            only = args.reference if key in reference else args.readback
+            print(f"{args.label}: FAIL, group {name} is only in {only}")
             continue
         (worst, _, ends), (again, _, ends_again) = reference[key], readback[key]
         difference = abs(again - worst)

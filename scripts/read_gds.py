@@ -7,12 +7,14 @@ import sys
 
 import klayout.db as db
 
+from check_bump_order import notch_edges, read_def
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--size-um", type=float, required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its outline")
     parser.add_argument("--pin-datatype", type=int, required=True)
     parser.add_argument("--tech", required=True, help="the kit's KLayout technology, for its layer map")
     args = parser.parse_args()
@@ -36,9 +38,15 @@ def main():
     box = top.dbbox()
     layers = [layout.get_info(index) for index in layout.layer_indexes()]
 
-    # look for shapes in the notch, the south-east quarter, which must hold none
-    half = args.size_um / 2
-    notch = db.DBox(half + 0.5, 0.5, args.size_um - 0.5, half - 0.5)
+    # look for shapes in the notch, a little inside its edges, which must hold none
+    units, die, _ = read_def(args.def_file)
+    corner, edges = notch_edges(die)
+    ends = list(edges.values())
+    xs = [corner[0]] + [x for x, _ in ends]
+    ys = [corner[1]] + [y for _, y in ends]
+    notch = db.DBox(min(xs) / units + 0.5, min(ys) / units + 0.5, max(xs) / units - 0.5, max(ys) / units - 0.5)
+    width = (max(x for x, _ in die) - min(x for x, _ in die)) / units
+    height = (max(y for _, y in die) - min(y for _, y in die)) / units
     inside = 0
     others = []
     for index in layout.layer_indexes():
@@ -58,8 +66,8 @@ def main():
     if others:
         print(f"gds: in the notch, on layers outside the kit's layer map: {', '.join(others)}")
     problems = []
-    if abs(box.width() - args.size_um) > 0.01 or abs(box.height() - args.size_um) > 0.01:
-        problems.append(f"the bounding box is not {args.size_um} um square")
+    if abs(box.width() - width) > 0.01 or abs(box.height() - height) > 0.01:
+        problems.append(f"the bounding box is not the die's {width:g} x {height:g} um")
     if inside:
         problems.append(f"{inside} shapes lie in the notch")
     if pins == 0:

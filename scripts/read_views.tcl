@@ -96,7 +96,8 @@ foreach {clock period} $clocks {
 }
 create_generated_clock -name tx0_fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports tx0_fwd_clk]
 create_generated_clock -name tx1_fwd_clk -source [get_ports tx_clk] -divide_by 1 -invert [get_ports tx1_fwd_clk]
-set_input_delay -clock core_clk 0 [get_ports {rd_valid rd_addr* rd_half rd_tag* wr_valid wr_addr* wr_tag* wr_data* wr_mask* ret_credit}]
+set_input_delay -clock core_clk 0 [get_ports {rd_valid rd_addr* rd_half rd_tag* ret_credit}]
+set_input_delay -clock core_clk 0 [get_ports {wr_valid wr_addr* wr_tag* wr_data* wr_mask*}]
 set_input_delay -clock rx0_clk 350 [get_ports rx0_data*]
 set_input_delay -clock rx1_clk 350 [get_ports rx1_data*]
 set_output_delay -clock tx0_fwd_clk 0 [get_ports tx0_data*]
@@ -104,7 +105,8 @@ set_output_delay -clock tx1_fwd_clk 0 [get_ports tx1_data*]
 set_output_delay -clock core_clk 0 [get_ports {ret_valid ret_data* ret_tag* wr_ready wr_resp*}]
 foreach corner {slow fast} {
     foreach delay {max min} {
-        with_output_to_variable paths [list report_checks -path_delay $delay $scene_option $corner -group_path_count 1 -format end]
+        set command [list report_checks -path_delay $delay $scene_option $corner -group_path_count 1 -format end]
+        with_output_to_variable paths $command
         set slacks [regexp -all -inline -line {\S+(?= \((?:MET|VIOLATED)\)$)} $paths]
         if {[llength $slacks] == 0} {
             fail "the $tool finds no $delay path through the $corner model"
