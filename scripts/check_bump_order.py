@@ -230,7 +230,7 @@ def table(edges, placed, pins, source):
             lines += [f"   * - {edge.replace('_', ' ')}", f"     - {positions}", f"     - {adapter}", f"     - {phy}",
                       f"     - {' '.join(layers)}", f"     - {span}"]
             start = end + 1
-    lines.append(TABLE_END)
+    lines += ["", TABLE_END]
     return lines
 
 
