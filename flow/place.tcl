@@ -67,6 +67,7 @@ foreach inst $lane_cells {
     $inst setPlacementStatus FIRM
 }
 puts "place: [llength $lane_cells] rx capture registers held beside their pins"
+source $::env(FLOW_DIR)/lane_place.tcl
 
 check_placement -verbose
 global_connect
