@@ -20,7 +20,7 @@ proc port_inverter {bterm} {
 # put each tx lane's launch register beside its pin, as the rx capture registers are, and its output inverter at
 # the core edge between them, so that every bit of a lane has the same short wire to its pin and the lane's
 # registers can share a branch of the tx tree. Give every data inverter the forwarded-clock inverter's cell, so
-# that data and forwarded clock leave through the same kind of driver, and keep the repairs from resizing it
+# that data and forwarded clock leave through the same kind of driver
 set margin [expr {round($::env(FP_CORE_MARGIN) * $dbu)}]
 set launch_registers {}
 set data_drivers {}
@@ -60,7 +60,42 @@ foreach bterm [$block getBTerms] {
 }
 foreach {module driver} $data_drivers {
     $driver swapMaster $forward_master($module)
+}
+
+# keep the repairs off each lane's register output, inverter and port net, since hold repair at the router put
+# delay cells on some bits of a lane, though every lane meets hold by over 90 ps, and so spread a lane by up to
+# 94 ps. The scan chain and any other load of the register output move behind a buffer of their own, where hold
+# repair stays free
+set split 0
+foreach {module driver} $data_drivers {
+    set output [[$driver findITerm A] getNet]
+    set others {}
+    set register ""
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set register [$iterm getInst]
+        } elseif {[$iterm getInst] ne $driver} {
+            lappend others $iterm
+        }
+    }
+    if {[llength $others]} {
+        set name lane_output_buffer_$split
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PLACE_LANE_BUFFER)] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $net
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set box [$register getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
     $driver setDoNotTouch 1
+    $output setDoNotTouch 1
+    [[$driver findITerm Y] getNet] setDoNotTouch 1
 }
 
 # put each fill-done toggle's first synchronizer stage beside the toggle, with the inverter between them that the
@@ -118,5 +153,5 @@ detailed_placement
 foreach inst $launch_registers {
     $inst setPlacementStatus FIRM
 }
-puts "place: [llength $launch_registers] tx launch registers held beside their pins"
+puts "place: [llength $launch_registers] tx launch registers held beside their pins, $split with a buffer for their other loads"
 puts "place: $synchronizers first synchronizer stages beside their toggles, $copies with an inverter of their own"
