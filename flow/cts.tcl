@@ -53,56 +53,81 @@ foreach port $::env(CTS_ROOT_PORTS) {
 }
 detailed_placement
 
-# take the macros' clock pins off the register trees and the forwarded-clock inverters off the tx tree, because
-# the builder would clock the macros on a tree of their own, well before the registers, and would balance the
-# forwarded-clock ports against the registers. The return buffers' write clocks, which drive macros alone behind
-# the design's own inverter, stay with the builder
-set clock_terms {}
-foreach macro $::env(MACRO_MASTERS) {
-    foreach port [get_lib_pins */$macro/*] {
-        if {[get_property $port is_clock]} {
-            lappend clock_terms $macro/[get_property $port name]
-        }
-    }
+# place a clock buffer that drives a net of its own
+set made 0
+proc clock_buffer {master prefix x y} {
+    set name "${prefix}_$::made"
+    incr ::made
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
-proc drives_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-            return 1
+
+# give each module's tx lane registers a branch of the tx tree of their own, a buffer beside the middle of the
+# lanes under which the builder grows a tree for those registers alone, so that every lane and the forwarded
+# clock share one trunk. The branch buffer is held while the tree is built, since the builder would copy it for
+# parts of the lanes. Take the forwarded-clock inverters off the tree, since the builder would balance the
+# forwarded-clock ports against the registers
+set branches {}
+set lane_registers {}
+foreach module {0 1} {
+    set iterms {}
+    set along 0.0
+    set across ""
+    foreach port [get_ports tx${module}_data*] {
+        set start [get_fanin -to $port -startpoints_only -flat]
+        if {[llength $start] != 1 || ![get_property $start is_register_clock]} {
+            error "cts: [get_full_name $port] is not driven by exactly one lane register"
         }
+        set iterm [sta::sta_to_db_pin $start]
+        lassign [$iterm getAvgXY] ok x y
+        set along [expr {$along + ($module == 0 ? $y : $x)}]
+        set edge [expr {$module == 0 ? $x : $y}]
+        set across [expr {$across eq "" ? $edge : ($module == 0 ? min($across, $edge) : max($across, $edge))}]
+        lappend iterms $iterm
     }
-    return 0
-}
-set hung {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        continue
+    set along [expr {$along / [llength $iterms]}]
+    set across [expr {$across + ($module == 0 ? -2 : 2) * $dbu}]
+    if {$module == 0} {
+        set branch [clock_buffer [lindex $::env(CTS_BUFFERS) end] tx${module}_branch $across $along]
+    } else {
+        set branch [clock_buffer [lindex $::env(CTS_BUFFERS) end] tx${module}_branch $along $across]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {"[$master getName]/[[$iterm getMTerm] getName]" in $clock_terms && $net ne "NULL" && [drives_registers $net]} {
-            lappend hung [list $iterm $net]
-            $iterm disconnect
-        }
+    [$branch findITerm A] connect [[lindex $iterms 0] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect [[$branch findITerm Y] getNet]
     }
+    lappend branches $branch
+    lappend lane_registers {*}$iterms
+    puts [format "cts: %d tx%d lane registers on a branch of their own at %.2f %.2f um" [llength $iterms] $module \
+        {*}[lmap value [centre $branch] {expr {$value / double($dbu)}}]]
 }
 set forward {}
 foreach port $::env(CTS_FORWARD_PORTS) {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             set input [[$iterm getInst] findITerm A]
-            lappend forward [list $input [$input getNet]]
+            lappend forward [list $input [lindex $branches [regexp -inline {\d} $port]]]
             $input disconnect
         }
     }
 }
-puts "cts: [llength $hung] macro clock pins and [llength $forward] forwarded-clock inverters taken off the trees"
+puts "cts: [llength $forward] forwarded-clock inverters taken off the tx tree"
+set_dont_touch [lmap branch $branches {$branch getName}]
 
-# build every tree with LVT buffers, skew bounded so that the builder does not trade it for slack
+# build every tree with LVT buffers, skew bounded so that the builder does not trade it for slack. The macros'
+# clock gates stay on the trees: the builder hangs each gate above the registers by the gate's own delay, while
+# the leaf buffers nearest to a gate that a buffer alone feeds can lie 200 um away, since most registers beside
+# the macros sit behind the core's own clock gates
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 report_cts -out_file $::env(STAGE_DIR)/$::env(DESIGN).cts.txt
+unset_dont_touch [lmap branch $branches {$branch getName}]
 
 # list the buffers of a tree that drive register clock pins, following the tree's buffers from its root net
 proc leaf_buffers {root} {
@@ -132,14 +157,21 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-# give a pin a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer of its tree,
-# so that the pin sits at the level of the registers without loading their leaf net; or, for a light pin, join
-# it to that leaf buffer's own net
-set made 0
-proc hang {iterm root {own 1}} {
-    lassign [$iterm getAvgXY] ok x y
+# keep the repairs from resizing the tx lane registers, since a smaller register is a slower one; the builder
+# takes no register that is held so, which is why this waits for the tree
+foreach iterm $lane_registers {
+    [$iterm getInst] setDoNotTouch 1
+}
+
+# hang each forwarded-clock inverter on the net of the nearest leaf buffer of its lanes' branch, behind a chain
+# of buffers that makes up for the lane registers' clock to output, so that the forwarded clock leaves the
+# pins with the data, at the middle of its window
+set stages $::env(CTS_FORWARD_STAGES)
+foreach pair $forward {
+    lassign $pair input branch
+    lassign [$input getAvgXY] ok x y
     set best ""
-    foreach leaf [leaf_buffers $root] {
+    foreach leaf [leaf_buffers [[$branch findITerm Y] getNet]] {
         lassign [centre $leaf] lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
@@ -147,41 +179,18 @@ proc hang {iterm root {own 1}} {
         }
     }
     if {$best eq ""} {
-        error "cts: no register tree under [$root getName] for [[$iterm getInst] getName]"
+        error "cts: no leaf buffer under [$branch getName] for [[$input getInst] getName]"
     }
     lassign $best distance leaf
-    if {!$own} {
-        $iterm connect [[$leaf findITerm Y] getNet]
-        return $best
+    set net [[$leaf findITerm Y] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [clock_buffer [lindex $::env(CTS_BUFFERS) 0] clock_forward $x $y]
+        [$buffer findITerm A] connect $net
+        set net [[$buffer findITerm Y] getNet]
     }
-    set name "clock_hang_$::made"
-    incr ::made
-    set buffer [odb::dbInst_create $::block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    return [list $distance $leaf]
-}
-
-# hang the macros on the register trees, and the forwarded-clock inverters on the lane registers' leaf nets,
-# so that the forwarded clocks leave from the lane registers' level
-set longest 0.0
-foreach pair $hung {
-    lassign $pair iterm root
-    set distance [lindex [hang $iterm $root] 0]
-    set longest [expr {max($longest, $distance / double($dbu))}]
-}
-puts [format "cts: %d macro clock pins hung on buffers of their own, at most %.1f um from a leaf buffer" \
-    [llength $hung] $longest]
-foreach pair $forward {
-    lassign $pair iterm root
-    lassign [hang $iterm $root 0] distance leaf
-    puts [format "cts: %s hung on the net of leaf buffer %s, %.1f um away" [[$iterm getInst] getName] [$leaf getName] \
-        [expr {$distance / double($dbu)}]]
+    $input connect $net
+    puts [format "cts: %s hung on the net of leaf buffer %s, %.1f um away, through %d buffers" \
+        [[$input getInst] getName] [$leaf getName] [expr {$distance / double($dbu)}] $stages]
 }
 detailed_placement
 
