@@ -358,6 +358,89 @@ foreach module {0 1} {
     row module$module toggle_clock_to_sync_d 64 [tcl::mathfunc::max {*}$wholes] -
 }
 
+# macro clock pins against the registers that each one talks to: the late arrival at the pin less the mean late
+# arrival at the clock pins of the registers that launch into its port or capture from it, on the same clock; and
+# the macro inputs that a hold cell drives
+if {![info exists ::env(CTS_HOLD_CELLS)]} {
+    fail "CTS_HOLD_CELLS is not set, so the hold cells at macro inputs cannot be counted"
+}
+set hold_masters $::env(CTS_HOLD_CELLS)
+set macro_skew [dict create]
+set macro_inputs 0
+set held_inputs 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    foreach clock_pin [clock_pins $inst] {
+        set clock_name [get_property $clock_pin lib_pin_name]
+        set prefix [dict get {wclk w rclk r clk ""} $clock_name]
+        set inputs {}
+        set outputs {}
+        foreach mterm [$master getMTerms] {
+            set name [$mterm getName]
+            if {$name eq $clock_name || $name in {VDD VSS} || ![string match ${prefix}* $name]} {
+                continue
+            }
+            foreach pin [get_pins -quiet "[$inst getName]/$name*"] {
+                if {[get_property $pin direction] eq "input"} {
+                    lappend inputs $pin
+                } else {
+                    lappend outputs $pin
+                }
+            }
+        }
+        set late [clock_latency $clock_pin rise max]
+        if {$late eq "" || [lindex $late 1] ni $clock_ports} {
+            fail "no clock at [get_full_name $clock_pin]"
+        }
+        lassign $late latency port
+        set registers {}
+        if {[llength $inputs]} {
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                if {[get_property $start is_register_clock]} {
+                    lappend registers $start
+                }
+            }
+        }
+        if {[llength $outputs]} {
+            foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+                lappend registers {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
+            }
+        }
+        set times {}
+        foreach register [lsort -unique $registers] {
+            set register_late [clock_latency $register rise max]
+            if {$register_late ne "" && [lindex $register_late 1] eq $port} {
+                lappend times [lindex $register_late 0]
+            }
+        }
+        if {[llength $times] == 0} {
+            fail "no register of $port talks to [get_full_name $clock_pin]"
+        }
+        set difference [expr {$latency - [tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict lappend macro_skew $port $difference
+        foreach pin $inputs {
+            incr macro_inputs
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+            if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] in $hold_masters} {
+                incr held_inputs
+            }
+        }
+    }
+}
+if {[dict size $macro_skew] == 0} {
+    fail "no macro clock pins found"
+}
+dict for {port differences} $macro_skew {
+    set worst [tcl::mathfunc::max {*}[lmap value $differences {expr {abs($value)}}]]
+    puts [format "clock: %s %s macro pins from %.1f to %.1f ps against their registers" $corner $port \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    row $port macro_pin_skew [llength $differences] $worst -
+}
+row all macro_inputs_on_hold_cells $macro_inputs $held_inputs -
+
 # write this corner's rows for the table
 file mkdir $report_dir
 set out [open $report_dir/clock_check.$corner.txt w]
@@ -365,6 +448,7 @@ puts $out "# database: $stage, $database"
 puts $out "# parasitics: $corner, $parasitics"
 puts $out "# clock-path slew limit: $slew_source"
 puts $out "# skew: spread of late arrivals at the registers; rx over core: rx late less core early; route: toggle output to first stage D, wires and cells"
+puts $out "# macro pin skew: largest late arrival at a macro clock pin less the mean at the registers it talks to, either sign"
 foreach row $rows {
     puts $out $row
 }
