@@ -195,10 +195,9 @@ lanes-10 (lane nets held, scan chain not yet split) missed tx_clk hold by
 8.5 ps at FF on scan paths from lane registers, which the held nets kept from
 repair, and routed with two shorts between four nets beside module 1's return
 buffer (x 93 um, y 128 to 130 um), so extraction refused it. lanes-11 routed
-without them, but the shorts were not traced to a cause. The checks were
-run on the tree stage and the routed database of the layout tool, not on the
-final views. Not run: the scan simulation, equivalence and the sign-off
-command, so the 512 lane-output buffers and 57 inverter copies are checked
-only by ``make checks`` (scan chains pass through them) and not yet by
-equivalence. Shift-mode timing of the split scan paths is not timed by the
-flow.
+without them, but the shorts were not traced to a cause. On the routed
+netlist of lanes-11, ``make scan-sim`` gave ``SCAN PASS 4106 bits checked
+through 16 chains``, ``make equivalence`` passed (``route netlist equals the
+RTL``) and ``make checks`` passed. The checks ran on the routed database of
+the layout tool, not on the final views, and the sign-off command was not
+run. Shift-mode timing of the split scan paths is not timed by the flow.
