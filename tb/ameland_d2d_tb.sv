@@ -634,7 +634,93 @@ module ameland_d2d_tb;
     end
     $display("latency: fill header sampled to first beat, %0d to %0d core cycles", best, worst);
     $display("FIGURE fill_latency_cycles %0d", worst);
+    latency_index_cases();
     finish_run();
+  endtask
+
+  // The rx edge at which a far end must pick a fill so that its toggle flips between lead_low and lead_high
+  // before the next core edge. The header shows flight_out edges after the pick and is sampled one edge later.
+  function automatic realtime fill_pick_edge(input bit module_index, input realtime after, input real lead_low,
+                                             input real lead_high);
+    real period;
+    real phase;
+    int flight;
+    longint first;
+    realtime pick;
+    realtime toggle;
+    real lead;
+    period = module_index ? rx1_period : rx0_period;
+    phase = module_index ? rx1_phase : rx0_phase;
+    flight = module_index ? far1.flight_out : far0.flight_out;
+    first = longint'($ceil((after - phase) / period));
+    for (longint step = 0; step < 64; step++) begin
+      pick = phase + real'(first + step) * period;
+      toggle = pick + (real'(flight) + 3.5) * period;
+      lead = core_phase + $ceil((toggle - core_phase) / core_period) * core_period - toggle;
+      if (lead >= lead_low && lead <= lead_high) return pick;
+    end
+    fail("latency: no rx edge gives the wanted toggle phase");
+    return 0.0;
+  endfunction
+
+  // One fill at a time for every miss index of both modules, each toggle flipping more than half a core cycle
+  // ahead of the next core edge, so a synchronizer stage that samples on the wrong edge shows as an early beat.
+  task automatic latency_index_cases();
+    logic [29:0] addr;
+    int received;
+    int released;
+    int next_edge;
+    int edges;
+    realtime limit;
+    realtime pick;
+    realtime toggle;
+    real lead;
+    for (int module_index = 0; module_index < 2; module_index++) begin
+      received = module_index ? far1.reads_received : far0.reads_received;
+      if (module_index) far1.hold_fills = 1'b1;
+      else far0.hold_fills = 1'b1;
+      for (int index = 0; index < 60; index++) l2.push_read(fresh_line(module_index), random_word() % 2, 0);
+      limit = $realtime + 1000.0;
+      while ((module_index ? far1.reads_received : far0.reads_received) - received < 60) begin
+        @(posedge core_clk);
+        if ($realtime > limit) fail($sformatf("latency: the far end of module %0d did not receive 60 misses", module_index));
+      end
+      wait_core(20);
+      if (module_index) far1.park_fills();
+      else far0.park_fills();
+
+      released = 0;
+      for (int index = 0; index < 64; index++) begin
+        pick = fill_pick_edge(module_index, $realtime + 2.0, 0.40, 0.62);
+        addr = module_index ? far1.release_fill(index, pick - 0.3) : far0.release_fill(index, pick - 0.3);
+        if (addr === '1) continue;
+        released++;
+        forever begin
+          @(posedge core_clk);
+          #(SAMPLE_DELAY);
+          if (ret_valid === 1'b1 && ret_last === 1'b0) break;
+        end
+        toggle = (module_index ? far1.fill_sample[addr] : far0.fill_sample[addr]) +
+                 2.5 * (module_index ? rx1_period : rx0_period);
+        next_edge = -1;
+        foreach (core_edges[position]) if (next_edge < 0 && core_edges[position] > toggle) next_edge = position;
+        if (next_edge < 0) fail($sformatf("latency: miss %0d of module %0d returned before its toggle", index, module_index));
+        lead = core_edges[next_edge] - toggle;
+        if (lead < 0.37 || lead > 0.65)
+          fail($sformatf("latency: miss %0d of module %0d toggled %0.3f ns before a core edge, outside the case's window",
+                         index, module_index, lead));
+        edges = core_edges.size() - next_edge;
+        if (edges != 4)
+          fail($sformatf("latency: lone fill of miss %0d of module %0d left at core edge %0d after its toggle, expected 4",
+                         index, module_index, edges));
+        wait_core(3);
+        #(random_real(0.0, 3.0));
+      end
+      if (released != 60) fail($sformatf("latency: %0d of 60 parked fills of module %0d found by index", released, module_index));
+      wait_quiet(1000.0, "fills by index");
+      $display("latency: module %0d, 60 lone fills by miss index, each first beat at the fourth core edge after its toggle",
+               module_index);
+    end
   endtask
 
   // order: merges and same-line order
@@ -972,8 +1058,85 @@ module ameland_d2d_tb;
     $display("order: same-line misses after 0 to 5 held misses, filled newest first, done");
   endtask
 
+  // Every write-combine and miss index of both modules in a write behind three reads of its line, all held
+  // behind an unsent write of the line while the far end keeps its credits. Once the credits flow, each read
+  // must follow the one before it and the write must follow the last, through the compare of the last read's
+  // entry and the wait clears of both queues. Each sweep moves the indices by its filler reads and writes, and
+  // the second half of the sweeps uses the complemented lines, so every compare bit sees both values.
+  task automatic order_index_cases();
+    int fill_reads [6];
+    int fill_writes [6];
+    int trials [6];
+    logic [29:0] addr;
+    longint start;
+    int received;
+    realtime limit;
+    fill_reads = '{0, 1, 2, 0, 1, 2};
+    fill_writes = '{0, 1, 20, 20, 21, 0};
+    trials = '{20, 19, 19, 20, 19, 19};
+    for (int module_index = 0; module_index < 2; module_index++) begin
+      for (int sweep = 0; sweep < 6; sweep++) begin
+
+        // hold sixteen writes at the far end, so that no credit is left
+        if (module_index) begin
+          far1.slow_drain = 1'b1;
+          far1.drain_min = 1.0e6;
+          far1.drain_max = 1.0e6;
+        end else begin
+          far0.slow_drain = 1'b1;
+          far0.drain_min = 1.0e6;
+          far0.drain_max = 1.0e6;
+        end
+        for (int index = 0; index < WRITE_CREDITS; index++)
+          l2.push_write(fresh_line(module_index), random_line(), '1, 0);
+        limit = $realtime + 1000.0;
+        while ((module_index ? far1.writes_held : far0.writes_held) < WRITE_CREDITS) begin
+          @(posedge core_clk);
+          if ($realtime > limit) fail("index sweep: the far end did not take sixteen writes");
+        end
+        wait_core(30);
+
+        // filler reads with their fills held, then filler writes waiting for credits
+        received = module_index ? far1.reads_received : far0.reads_received;
+        if (module_index) far1.hold_fills = 1'b1;
+        else far0.hold_fills = 1'b1;
+        for (int index = 0; index < fill_reads[sweep]; index++) l2.push_read(fresh_line(module_index), random_word() % 2, 0);
+        while ((module_index ? far1.reads_received : far0.reads_received) - received < fill_reads[sweep]) @(posedge core_clk);
+        for (int index = 0; index < fill_writes[sweep]; index++)
+          l2.push_write(fresh_line(module_index), random_line(), l2.random_mask(), 0);
+
+        // per line: write, three reads, write, three cycles apart
+        for (int trial = 0; trial < trials[sweep]; trial++) begin
+          addr = fresh_line(module_index);
+          if (sweep >= 3) addr = ~addr;
+          start = l2.cycle + 4;
+          l2.push_write(addr, random_line(), l2.random_mask(), start);
+          l2.push_read(addr, random_word() % 2, start + 3);
+          l2.push_read(addr, random_word() % 2, start + 6);
+          l2.push_read(addr, random_word() % 2, start + 9);
+          l2.push_write(addr, random_line(), l2.random_mask() | 64'h1, start + 12);
+          while (!l2.idle()) @(posedge core_clk);
+        end
+        wait_core(20);
+
+        // let the credits and the filler fills go
+        if (module_index) begin
+          foreach (far1.drain_times[index]) far1.drain_times[index] = $realtime;
+          far1.slow_drain = 1'b0;
+          far1.hold_fills = 1'b0;
+        end else begin
+          foreach (far0.drain_times[index]) far0.drain_times[index] = $realtime;
+          far0.slow_drain = 1'b0;
+          far0.hold_fills = 1'b0;
+        end
+        wait_quiet(3000.0, $sformatf("index sweep %0d of module %0d", sweep, module_index));
+      end
+      $display("order: module %0d, writes behind three reads of their line at every index done", module_index);
+    end
+  endtask
+
   task automatic run_order();
-    watchdog_ns = 45000.0;
+    watchdog_ns = 60000.0;
     bring_up();
     order_pair_cases();
     order_handover_cases();
@@ -985,6 +1148,7 @@ module ameland_d2d_tb;
     order_hot_line_cases();
     order_wait_cases();
     order_release_cases();
+    order_index_cases();
     finish_run();
   endtask
 

@@ -115,6 +115,8 @@ module d2d_far_end #(
   int      fills_cancelled = 0;
   int      init_fill_position = 0;
   realtime fill_end_time = -10.0;
+  realtime rx_edge_last = -1.0;
+  real     rx_period_seen = LINK_PERIOD;
   real     turnaround_max = 0.0;
   logic [29:0] data1_addr = '0;
   realtime data1_time = 0.0;
@@ -185,6 +187,23 @@ module d2d_far_end #(
     foreach (fills[index]) fills[index].ready_time = release_at;
     hold_fills = 1'b0;
   endtask
+
+  // keep every received fill back until release_fill names it
+  task automatic park_fills();
+    foreach (fills[index]) fills[index].ready_time = 1.0e9;
+    hold_fills = 1'b0;
+  endtask
+
+  // send the parked fill of one miss index from a given time on; returns its line, or all ones if none waits
+  function automatic logic [29:0] release_fill(input logic [5:0] index, input realtime release_at);
+    foreach (fills[position]) begin
+      if (fills[position].index == index && !fills[position].bogus) begin
+        fills[position].ready_time = release_at;
+        return fills[position].addr;
+      end
+    end
+    return '1;
+  endfunction
 
   // time from the third INIT to the first INIT_ACK at the pins, random within the limit
   function automatic real pick_turnaround();
@@ -502,7 +521,12 @@ module d2d_far_end #(
   always @(posedge rx_clk) begin
     wire_flit_t entry;
     wire_flit_t shown;
-    if (shown_fill) fill_sample[shown_addr] = $realtime;
+    if (rx_edge_last >= 0.0) rx_period_seen = $realtime - rx_edge_last;
+    rx_edge_last = $realtime;
+    if (shown_fill) begin
+      fill_sample[shown_addr] = $realtime;
+      fill_toggles[shown_addr].push_back($realtime + 2.5 * rx_period_seen);
+    end
     entry.flit = next_flit();
     entry.fill_header = header_was_fill;
     entry.addr = header_addr;

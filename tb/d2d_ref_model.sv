@@ -35,6 +35,8 @@ module d2d_ref_model (
   localparam real SAMPLE_DELAY = 0.2;
   localparam int CORE_RESET_EDGES = 3;
   localparam real LINK_ALLOWANCE = 8.0;
+  localparam real TOGGLE_GUARD = 0.02;
+  localparam int  TOGGLE_TO_BEAT_EDGES = 4;
 
   typedef struct {
     logic [29:0]  addr;
@@ -105,6 +107,8 @@ module d2d_ref_model (
   longint writes_discarded = 0;
   longint down_events = 0;
   longint first_beat_cycle = -1;
+
+  realtime core_edges [$];
 
   initial begin
     for (int tag = 0; tag < 256; tag++) tag_busy[tag] = 1'b0;
@@ -232,6 +236,22 @@ module d2d_ref_model (
     fail($sformatf("tag %0d (line %h) returned with data but no fill was sent for it", tag, read.addr));
   endfunction
 
+  // The first synchronizer stage, the second, the pick and the return register each take a core edge, so a
+  // beat leaves no earlier than the fourth core edge after the toggle of its line's earliest unclaimed fill.
+  function automatic void check_toggle_edges(input read_t read, input int tag);
+    realtime toggle;
+    realtime launch;
+    int edges;
+    if (!fill_toggles.exists(read.addr) || fill_toggles[read.addr].size() == 0) return;
+    toggle = fill_toggles[read.addr].pop_front();
+    launch = $realtime - SAMPLE_DELAY;
+    edges = 0;
+    foreach (core_edges[index]) if (core_edges[index] > toggle - TOGGLE_GUARD && core_edges[index] <= launch + 0.001) edges++;
+    if (edges < TOGGLE_TO_BEAT_EDGES)
+      fail($sformatf("tag %0d (line %h): first beat %0d core edges after its fill's toggle at %0.3f ns, at least %0d needed",
+                     tag, read.addr, edges, toggle, TOGGLE_TO_BEAT_EDGES));
+  endfunction
+
   // a confirmed read ends the uncertainty of the writes before it
   function automatic void confirm(input read_t read);
     if (!history.exists(read.addr)) return;
@@ -265,6 +285,7 @@ module d2d_ref_model (
         end
       end
       claim_fill(read, ret_tag);
+      check_toggle_edges(read, ret_tag);
     end
     first_beat_cycle = cycle;
     beat_pending = 1'b1;
@@ -333,6 +354,8 @@ module d2d_ref_model (
     bit core_long;
     bit link_long;
     cycle++;
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 64) void'(core_edges.pop_front());
     #(SAMPLE_DELAY);
 
     // the core's registers take their reset values at the third edge after the pin falls

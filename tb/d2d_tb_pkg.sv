@@ -21,6 +21,9 @@ package d2d_tb_pkg;
   // Arrival time at the far end of each read whose fill was sent completely, per line
   time_queue_t filled_reads [bit [29:0]];
 
+  // Time at which each sampled fill header's toggle flips at the falling rx edge after its second data flit, per line
+  time_queue_t fill_toggles [bit [29:0]];
+
   // Read tags that the scoreboard holds as outstanding
   bit tag_busy [256];
 
