@@ -11,10 +11,10 @@ CI_DIR         := $(BUILD)/ci
 ci: ci-function ci-flow ci-early checks test-checks test-route-gate equivalence
 	@echo "ci: all steps passed"
 
-# testbench, lock and mutants; an open item passes only when signoff/pending lists it
+# lock, testbench, coverage and mutants; an open item passes only when signoff/pending lists it
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function \
 	    | tee $(CI_DIR)/function.log
 	@tail -1 $(CI_DIR)/function.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || { echo "ci: function checks failed"; exit 1; }
 
