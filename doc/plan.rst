@@ -1091,7 +1091,10 @@ reason.
      - 3
      - 80 quiet fills at random rx phases. Prints
        ``FIGURE fill_latency_cycles``, the largest count (goal 9), and checks
-       the critical half first.
+       the critical half first. Then one lone fill for every miss index of
+       both modules, with its toggle more than half a core cycle ahead of a
+       core edge, whose first beat must leave at exactly the fourth core edge
+       after the toggle.
    * - order
      - 4
      - A same-line read and write at the same edge and up to 3 cycles apart,
@@ -1099,7 +1102,10 @@ reason.
        30 cycles after the first, around its hand-over. A same-line read up to
        8 cycles around a miss's return. Same-line misses filled newest first
        and at random. No write credit. A hot line written in every cycle and in
-       80% of cycles while other reads must progress.
+       80% of cycles while other reads must progress. A write behind three
+       reads of its line, all held behind an unsent write of the line while
+       the far end keeps its credits, at every miss and write-combine index of
+       both modules, with the lines and their complements.
    * - resets
      - 5
      - Each reset alone twice in mid-traffic and four combinations, with a read
@@ -1136,9 +1142,9 @@ Every run also checks these rules throughout:
 * Each read's tag returns exactly once, as two beats on consecutive cycles with
   the critical half first and ret_last on the second. Its data is the line with
   exactly the writes accepted before it, and it comes only after the far end
-  sent that read's fill completely. ret_error comes only for a read that was
-  outstanding at a link-down, with data 0. Same-line reads return in
-  acceptance order.
+  sent that read's fill completely, no earlier than the fourth core edge after
+  the fill's toggle. ret_error comes only for a read that was outstanding at a
+  link-down, with data 0. Same-line reads return in acceptance order.
 * Each write response comes at edge k+4 with its tag, in order.
 * No ready is given from the third core edge of core_rst_n, or 8 ns into a link
   reset, until the link is up, and never before both far ends have sent three
