@@ -1,0 +1,111 @@
+Mutant runs mut1 and mut2: sharper tests for the survivors
+===========================================================
+
+Both runs were ``signoff run signoff/ameland_d2d.toml -j 4 --only
+design,bench,mutants`` on the RTL of commit ``4a7e7f7`` (memory clock gates).
+Run mut1 used the bench of commit ``642cf07`` and run mut2 the bench of commit
+``7d54114``. The draw is the same in both, because the RTL did not change
+between them.
+
+Before
+------
+
+Run mut1 caught 25 of the 30 mutants drawn over all modules (83.3%, 85%
+needed) and 16 of the 20 in control logic (80%, 70% needed)::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Test added, or why none can catch it
+   * - 15 (all)
+     - ``rtl/d2d_sync.v:18``: the first stage of module 0's toggle
+       synchronizer bit 33 clocked on the falling core edge
+     - The scoreboard fails a first beat that leaves before the fourth core
+       edge after its fill's toggle (first stage, second stage, pick, return
+       register). The latency run then returns one lone fill for every miss
+       index of both modules, with the toggle more than half a core cycle
+       ahead of the next core edge, and expects the beat at exactly the fourth
+       edge.
+   * - 20 (all)
+     - ``rtl/d2d_hazard.v:325``: bit 16 of the S0 write address stuck at 1 in
+       the write compare of module 1's miss entry 56
+     - The order run puts a write behind three reads of its line, all held
+       behind an unsent write of the line while the far end keeps its
+       credits, at every miss and write-combine index of both modules. Six
+       sweeps per module move the indices with filler reads and writes, and
+       three of them use the complemented lines, so every compare bit sees
+       both values. A write that misses its wait overtakes the reads, which
+       then return its data.
+   * - 96 (control)
+     - ``rtl/d2d_send_queue.v:244``: the wait of module 0's write entry 48 on
+       a miss never cleared
+     - The same sweep. The write at entry 48 waits for ever and the run fails
+       on the reads behind it.
+   * - 102 (control)
+     - ``rtl/d2d_send_queue.v:238``: the clear of module 0's read entry 43's
+       wait on a miss inverted
+     - The same sweep. The last read leaves with the first, and the write
+       behind it overtakes the middle read.
+   * - 0 (all)
+     - ``rtl/ameland_d2d.v:511``: module 1's read enqueue of entry 38 no
+       longer gated by the allocation
+     - None. The waits of entry 38 are then written while 38 is the free
+       candidate, which is never valid or unsent, and the allocation writes
+       them again.
+   * - 2 (all)
+     - ``rtl/d2d_miss.v:190``: module 0's write-combine free loses its core
+       reset
+     - None. The release FIFO that drives it is held empty by the writer link
+       reset from the core reset's first cycles until long after it ends, and
+       the hazard table ignores frees while in reset.
+   * - 9 (all)
+     - ``rtl/d2d_reset_sync.v:24``: the second stage of module 1's rx copy of
+       core_rst_n takes 0
+     - None. The rx copy then releases one rx edge early. It clears only the
+       fill-done toggles, and no toggle can flip until the unpacker leaves the
+       link reset, more than 40 ns later.
+   * - 100 (control)
+     - ``rtl/d2d_config_ring.v:97``: the ring drops snap_ack at once in ring
+       reset
+     - None. Link control copies the snapshot and drops the request within
+       about 3 ns of the acknowledge, and the ring takes no request during the
+       8 or more ring cycles of a legal ring reset, so the earlier fall changes
+       no snapshot.
+   * - 101 (control)
+     - ``rtl/d2d_rx_unpacker.v:85``: module 0's unpacker leaves its reset at
+       a header position instead of waiting for INIT_ACK
+     - None with a far end that keeps the far-end rules. HOLD keeps the
+       unpacker in reset for 64 core cycles (43.4 ns), longer than the far
+       end may take to answer INIT with INIT_ACK (34 ns), and in between it
+       sends no header, so the unpacker always meets the INIT_ACK run.
+
+The proofs of the sign-off command did not decide 0, 2, 9, 100 and 101 on the
+whole block. The reasons above are read from the RTL and the specification,
+not proved.
+
+After
+-----
+
+Run mut2 caught 27 of 30 and 18 of 20, so the mutants check passes. Its only
+failing item was the pending row, which is now removed::
+
+    all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+=========  ==============  ==============
+Draw       mut1            mut2
+=========  ==============  ==============
+all        25 of 30        27 of 30
+control    16 of 20        18 of 20
+=========  ==============  ==============
+
+Mutant 15 was first caught by the random run through the scoreboard's new
+check, and 20, 96 and 102 by the order run. The nine runs pass on the RTL.
+The bench check took 122 s in run mut2 against 114 s in run mut1, build
+included, and the order run now ends at 33 us and the latency run at 6 us.
+Gate-level simulation was not run on the new bench.
