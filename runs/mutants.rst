@@ -1,11 +1,11 @@
-Mutant runs mut1 and mut2: sharper tests for the survivors
-===========================================================
+Mutant runs mut1 to mut3: sharper tests for the survivors
+==========================================================
 
-Both runs were ``signoff run signoff/ameland_d2d.toml -j 4 --only
+Runs mut1 and mut2 were ``signoff run signoff/ameland_d2d.toml -j 4 --only
 design,bench,mutants`` on the RTL of commit ``4a7e7f7`` (memory clock gates).
 Run mut1 used the bench of commit ``642cf07`` and run mut2 the bench of commit
-``7d54114``. The draw is the same in both, because the RTL did not change
-between them.
+``7d54114``. Run mut3 added the coverage check on commit ``23deca3``. The draw
+is the same in all three, because the RTL did not change between them.
 
 Before
 ------
@@ -108,4 +108,14 @@ Mutant 15 was first caught by the random run through the scoreboard's new
 check, and 20, 96 and 102 by the order run. The nine runs pass on the RTL.
 The bench check took 122 s in run mut2 against 114 s in run mut1, build
 included, and the order run now ends at 33 us and the latency run at 6 us.
-Gate-level simulation was not run on the new bench.
+
+Run mut3, with the pending row removed, passes design, bench, coverage and
+mutants. It catches the same 27 of 30 and 18 of 20, the nine runs take 22.4 s
+of RTL simulation together, and coverage is unchanged at 99.7% of lines (736
+of 738) and 97.5% of branches (318 of 326).
+
+Run gate1, ``--only gatesim`` on the same commit, passes all nine runs from
+three random starts and from all ones on two netlists copied into the build
+folder: the synthesized netlist of the clock-gated RTL (``build_r4``) and the
+final layout of flow run 19, which predates the clock gates. No gate-level run
+was made on a final layout of the clock-gated RTL, which does not exist yet.
