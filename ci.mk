@@ -8,7 +8,7 @@ CI_DIR         := $(BUILD)/ci
 .PHONY: ci ci-function ci-early ci-flow test-route-gate
 
 # run every check that CI holds a landing to
-ci: ci-function ci-flow ci-early checks test-checks test-route-gate equivalence
+ci: ci-function ci-flow ci-early checks test-checks test-route-gate equivalence handoff test-handoff
 	@echo "ci: all steps passed"
 
 # lock, testbench, coverage and mutants; an open item passes only when signoff/pending lists it
@@ -32,6 +32,13 @@ test-route-gate:
 	    if [ $$status -eq 1 ] && grep -q 'has no route_markers row' $(CI_DIR)/route_gate_bad.log; then \
 	    echo "test-route-gate: the gate failed its bad case, as it must"; \
 	    else echo "test-route-gate: FAIL, the gate did not fail its bad case for its violations"; exit 1; fi
+	@$(PYTHON) scripts/check_route_gate.py --route tests/cases/route_gate_stray.route.txt \
+	    --timing tests/cases/route_gate.timing.txt --pending tests/cases/route_gate_stray.pending \
+	    --drc tests/cases/route_gate_stray.drc.rpt --def tests/cases/route_gate_stray.def \
+	    > $(CI_DIR)/route_gate_stray.log 2>&1; status=$$?; cat $(CI_DIR)/route_gate_stray.log; \
+	    if [ $$status -eq 1 ] && grep -q 'away from the notch edges' $(CI_DIR)/route_gate_stray.log; then \
+	    echo "test-route-gate: the gate failed its bad case for a marker away from the notch, as it must"; \
+	    else echo "test-route-gate: FAIL, the gate did not fail its bad case for a marker away from the notch"; exit 1; fi
 
 # constraints and taps on the placed design
 ci-early: place
