@@ -28,7 +28,7 @@ CTS_OUT       := $(CTS_DIR)/$(DESIGN).odb
 ROUTE_OUT     := $(ROUTE_DIR)/$(DESIGN).odb
 FINAL_OUT     := $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts route finish final checks test-checks clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish final checks test-checks clean ir ir-map FORCE
 all: place
 
 # A stage is redone only when the content of its inputs changes: each stage's stamp holds the sums of its
@@ -161,3 +161,17 @@ test-checks:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+
+# static drop of each rail at the workload's power, on the placed design or on the grid alone (IR_STAGE=pdn)
+IR_DIR := $(BUILD)/ir
+ir: $(BUILD)/$(IR_STAGE)/$(DESIGN).odb $(PDN_OUT)
+	@mkdir -p $(IR_DIR)
+	STAGE_INPUT=$< STAGE_DIR=$(IR_DIR) FEED_POINTS=$(PDN_DIR)/$(DESIGN).feed_points.toml \
+	    $(PNR_RUN) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -20 $(IR_DIR)/ir.log; exit 1; }
+	@grep -E '^ir:' $(IR_DIR)/ir.log
+
+# drop map of both rails from the last drop analysis, for the run record
+IR_MAP_RUN ?= $(IR_STAGE)
+ir-map:
+	$(PYTHON) scripts/ir_map.py --voltage VDD=$(IR_DIR)/VDD.voltage.csv VSS=$(IR_DIR)/VSS.voltage.csv \
+	    --volts $(IR_VOLTS) --scale-pct 1.2 --pixel 1.0 --run '$(IR_MAP_RUN)' --out doc/ir_map.png
