@@ -76,6 +76,8 @@ foreach master $::env(MACRO_MASTERS) {
 # price every instance: a macro at the timer's power plus macro_mw, and a standard cell at its share by area
 # of the workload's cell total, because before the clock tree the timer puts each clock net's whole load on
 # its driver
+set table [open $::env(STAGE_DIR)/power.tsv w]
+puts $table "instance\twatts"
 set scene [sta::cmd_scene]
 set macros 0.0
 set area   0.0
@@ -89,6 +91,7 @@ foreach inst [$block getInsts] {
         set watts [expr {$watts + [dict get $macro_mw [$master getName]]}]
         set macros [expr {$macros + $watts}]
         set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        puts $table "[$inst getName]\t$watts"
         continue
     }
     if {[$master getName] eq $::env(FP_TAP_CELL)} {
@@ -110,12 +113,14 @@ foreach inst [$block getInsts] {
 # spread the share of cells that are not placed yet over the taps and end caps, which stand in every row
 set density [expr {$::env(IR_CELL_MW) * 1e-3 / $area}]
 set tap_area [expr {[dict size $taps] ? $unplaced / [dict size $taps] : 0.0}]
+dict for {inst _} $taps {
+    dict set cells $inst $tap_area
+}
 dict for {inst size} $cells {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$size * $density}]
+    puts $table "[$inst getName]\t[expr {$size * $density}]"
 }
-dict for {inst _} $taps {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$tap_area * $density}]
-}
+close $table
 puts [format "ir: macros %.1f mW, cells %.1f mW over %.0f um2 (%.0f%% of it not placed), total %.1f mW" \
     [expr {$macros * 1e3}] $::env(IR_CELL_MW) $area [expr {100.0 * $unplaced / $area}] \
     [expr {$macros * 1e3 + $::env(IR_CELL_MW)}]]
