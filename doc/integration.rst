@@ -141,20 +141,28 @@ RX and TX lane at both corners.
 Power
 =====
 
-The supply mesh uses M8 and M9, and the supply pins are on M9. The static drop
-stays under 3% per rail inside the block, with 3 mW per two-port macro and 1.5
-mW per metadata macro. The drop in the die grid adds to it, so the chip's
-budget must leave the block its 3%. The drop analysis feeds the block only at
-the points where the die grid lands on it, and the die grid must land there.
+The block's supply pins are its M9 straps, 2.0 um wide at a 3.0 um pitch with
+VDD and VSS alternating. Its static drop is held to 2% per rail (14 mV of
+0.7 V) at the workload's power of 235 mW (335 mA per rail), so your die grid
+must keep its own drop from the bumps to the block's feed points within 1%
+(7 mV) for the 3% of the requirements to hold across both levels.
 
-The power-grid stage writes the feed points to
-``build/pdn/ameland_d2d.feed_points.toml``, one point per bump on the nearest M9
-strap of its rail, for a bump pitch of 50 um per rail (``PDN_BUMP_PITCH``). The
-same points stand in the sign-off configuration. That pitch is an assumption,
-because the die grid is not fixed yet, and it is far too sparse for the block.
-With the workload's 402 mW the drop reaches 46.8% on VDD and 48.4% on VSS (sign-off
-run full2), so the die grid must land on the block at a much finer pitch, and
-the block's own M8 and M9 straps must be widened, before the 3% can hold.
+Your die grid must land on the block at its feed points:
+
+* Straps of each rail cross the block from west to east every 12 um, VDD at
+  y = 4.08 + 12k um and VSS at y = 10.08 + 12k um in the block's coordinates.
+* Each strap lands with a via array on every M9 strap of its own rail that it
+  crosses, so each rail is fed every 6 um along x and every 12 um along y.
+* Each landing carries about 2.2 mA over the macro columns and 0.7 mA on
+  average.
+
+The power-grid stage writes every landing to
+``build/pdn/ameland_d2d.feed_points.toml`` (477 for VDD and 486 for VSS), and
+the same points stand in the block's sign-off configuration as
+``[power] sources``. If your grid lands at another pitch, give the block's
+drop analysis your points, since the block's figure holds for these points
+only. A 24 um pitch raised the block's drop from 1.06% to 1.19% in the flow's
+analysis of run ir-2.
 
 Hand-off views
 ==============

@@ -658,10 +658,112 @@ corner, so the synthesized netlist is also budgeted per region:
 Macro pins lie on one long edge (M4), so that edge is turned toward the logic
 it serves. The core tree starts at the north pin, the tx tree at the notch
 corner and each rx tree in the middle of its lanes. Signals route on M1 to M7.
-The supply mesh uses M8 and M9, and the supply pins are on M9. Static drop must
-stay under 3% per rail with 3 mW per two-port macro and 1.5 mW per metadata
-macro. The feed points of the drop analysis are where the die grid lands on the
-block, not the whole length of every strap.
+M8 and M9 carry the supplies alone, and the supply pins are on M9.
+
+Power grid
+----------
+
+Static drop must stay under 3% per rail (21 mV of 0.7 V) with 3 mW added to
+every two-port macro and 1.5 mW to every metadata macro. Because the drop of
+the die grid above the block adds to the block's own, the 3% is split: the
+block takes 2% (14 mV) and leaves 1% (7 mV) for the die grid between its bumps
+and the block's feed points.
+
+The power follows from the workload. A macro port's clock is gated by its
+access enable, and each enabled cycle costs 2.69 pJ on the clock pin (1.345 pJ
+an edge in the macro's Liberty). With the workload's highest enable duty for
+each kind of port (write 0.28, read 0.30, metadata 0.38), a two-port macro
+draws 3.0 + 1.9 + 0.13 mW (added power, clock pins, leakage), about 5.1 mW,
+and a metadata macro about 3.1 mW. The 36 macros take 178 mW and the cells
+56 mW (the clock, sequential and combinational power of the workload in
+sign-off run full2), 235 mW in all, or 335 mA per rail. Over the L core of
+0.0346 mm\ :sup:`2` that is 6.8 W/mm\ :sup:`2`, and a column of eight
+macros (16.8 x 112 um, 40 mW) reaches 21 W/mm\ :sup:`2`, so the grid is
+sized for the macro columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 14 32
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - VDD to VSS (um)
+     - Vias
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - row height
+     - V1 along the rails, V2 to V4 stacks where M5 crosses
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 0.072
+     - V5 arrays to M6
+   * - M5 over macros
+     - vertical
+     - 0.312
+     - 2.7
+     - 1.038
+     - 5 V4 cuts on every M4 supply bar, V5 arrays to M6
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.096
+     - V6 arrays of 4 x 7 cuts at a 0.078 um cut pitch
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - 0.576
+     - V7 arrays of 26 x 7 cuts to M8
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - 1.0
+     - V8 arrays of 17 x 18 cuts at a 0.114 um cut pitch at every crossing
+   * - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - 1.0
+     - supply pins, die grid
+
+M8 and M9 carry nothing else, so they are as wide as the technology LEF
+allows (2.0 um, the MAXWIDTH of M8 and the deck's limit on both), at the 1.0 um
+spacing that the LEF asks for wires of 1 um and more, and both rails are
+interleaved evenly. Each rail covers a third of both layers, which gives
+1.2 ohm a square per layer against 6.3 ohm with the earlier 1.6 um straps at
+25 um. M5 to M7 also carry signals, so they keep their pitch. Only the
+macros' own M5 straps are widened from 0.12 to 0.312 um, since the current of
+a whole macro passes through them from its M4 bars up to M6, and that took the
+drop at the macro columns from 1.7% to 1.1%. The supply straps take 10.4% of the M5
+tracks over the L (25% over the macros), 12.7% of M6 and 11.1% of M7.
+
+The die grid crosses the block with straps of its own that run east to west,
+one per rail every 12 um, the VSS straps halfway between the VDD straps, and
+lands with a via array on every M9 strap of its rail that it crosses. Each
+rail is therefore fed at points 6 um apart in x and 12 um apart in y, 477 for
+VDD and 486 for VSS. A point serves 72 um\ :sup:`2`, which is 0.7 mA on
+average and 2.2 mA over a macro column. The pitch matters little once M8 and M9 are
+dense: the block's drop grows from 1.06% at 12 um to 1.19% at 24 um and 1.46%
+at 36 um. The 12 um pitch keeps the spreading in M8 and M9 under 0.1% and
+leaves the block's budget for the path from the macros up to M8, and 24 um
+would still hold the block's 2%. The power-grid stage writes the points to
+``build/pdn/ameland_d2d.feed_points.toml`` (``PDN_FEED_PITCH``), and the same
+points stand in the sign-off configuration.
+
+With these points and the power above, ``make ir`` gives 1.00% on VDD and
+1.06% on VSS, at macros of module 0's return buffer and module 1's
+write-combine buffer (run ir-2). That figure comes from the flow's own solver,
+which read half of sign-off's drop on the earlier grid, almost all of the
+difference in M8 and M9 spreading, so the sign-off figure is expected a little
+higher but within the block's 2%.
 
 Memories
 ========
