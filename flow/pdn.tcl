@@ -34,13 +34,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # cross each macro's M4 supply bars with wide M5 straps of its own, both rails evenly interleaved, since the
-# macros draw three quarters of the power
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_MASTERS) \
-    -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_MACRO_WIDTH) -spacing $::env(PDN_MACRO_SPACING) \
-    -pitch $::env(PDN_MACRO_PITCH) -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# macros draw three quarters of the power; a macro too short for the core's M6 to cross it twice a rail gets
+# M6 straps of its own as well
+foreach master $::env(MACRO_MASTERS) {
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0 0 0 0}
+    add_pdn_stripe -grid $master -layer M5 -width $::env(PDN_MACRO_WIDTH) -spacing $::env(PDN_MACRO_SPACING) \
+        -pitch $::env(PDN_MACRO_PITCH) -offset 0.6
+    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M5 M6}
+    if {[[[ord::get_db] findMaster $master] getHeight] < 2 * 5.4 * $dbu} {
+        add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing [expr {$::env(PDN_SHORT_M6_PITCH) / 2 - 0.288}] \
+            -pitch $::env(PDN_SHORT_M6_PITCH) -offset 0.2
+        add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+    }
+}
 
 pdngen
 
