@@ -715,6 +715,12 @@ sized for the macro columns.
      - 5.4
      - 0.096
      - V6 arrays of 4 x 7 cuts at a 0.078 um cut pitch
+   * - M6 over metadata macros
+     - horizontal
+     - 0.288
+     - 2.7
+     - 1.062
+     - V6 arrays to M7
    * - M7
      - vertical
      - 0.544
@@ -742,8 +748,10 @@ interleaved evenly. Each rail covers a third of both layers, which gives
 25 um. M5 to M7 also carry signals, so they keep their pitch. Only the
 macros' own M5 straps are widened from 0.12 to 0.312 um, since the current of
 a whole macro passes through them from its M4 bars up to M6, and that took the
-drop at the macro columns from 1.7% to 1.1%. The supply straps take 10.4% of the M5
-tracks over the L (25% over the macros), 12.7% of M6 and 11.1% of M7.
+drop at the macro columns from 1.7% to 1.1%. A metadata macro is only 6 um
+tall, so the core's M6 crosses it once a rail, and it gets M6 straps of its
+own at 2.7 um. The supply straps take 10.4% of the M5 tracks over the L (25%
+over the macros), 12.7% of M6 and 11.1% of M7.
 
 The die grid crosses the block with straps of its own that run east to west,
 one per rail every 12 um, the VSS straps halfway between the VDD straps, and
@@ -760,10 +768,12 @@ points stand in the sign-off configuration.
 
 With these points and the power above, ``make ir`` gives 1.00% on VDD and
 1.06% on VSS, at macros of module 0's return buffer and module 1's
-write-combine buffer (run ir-2). That figure comes from the flow's own solver,
-which read half of sign-off's drop on the earlier grid, almost all of the
-difference in M8 and M9 spreading, so the sign-off figure is expected a little
-higher but within the block's 2%.
+write-combine buffer (run ir-3). The flow's solver is not sign-off's. On the
+layout of sign-off run full2 it read 23.8% where sign-off and OpenROAD's
+``analyze_power_grid`` both read 46.8%, almost all of the difference in the
+spreading over M8 and M9. OpenROAD's solver gives 0.86% and 0.89% on run
+ir-3, at a metadata macro and a write-combine macro, and the standard cells
+stay under 0.45%. Both figures hold the block's 2%.
 
 Memories
 ========
