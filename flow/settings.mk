@@ -50,7 +50,8 @@ PIN_LAYERS_VERTICAL_EDGE   := M4 M6
 PIN_LAYERS_HORIZONTAL_EDGE := M5 M7
 
 # power grid: M8 and M9 straps of both rails interleaved at the widest M8 that the LEF allows and its wide-wire
-# spacing, wide M5 straps over the macros, and the pitch per rail at which the die grid's straps cross M9
+# spacing, wide M5 straps over the macros and M6 straps over the short ones, and the pitch per rail at which
+# the die grid's straps cross M9
 PDN_TOP_WIDTH      := 2.0
 PDN_TOP_SPACING    := 1.0
 PDN_TOP_PITCH      := 6.0
