@@ -143,9 +143,10 @@ Power
 
 The block's supply pins are its M9 straps, 2.0 um wide at a 3.0 um pitch with
 VDD and VSS alternating. Its static drop is held to 2% per rail (14 mV of
-0.7 V) at the workload's power of 235 mW (335 mA per rail), so your die grid
-must keep its own drop from the bumps to the block's feed points within 1%
-(7 mV) for the 3% of the requirements to hold across both levels.
+0.7 V) at the workload's power of 235 mW (335 mA per rail), and was 1.06% in
+the flow's analysis and 0.89% in OpenROAD's (run ir-3). Your die grid must
+keep its own drop from the bumps to the block's feed points within 1% (7 mV)
+for the 3% of the requirements to hold across both levels.
 
 Your die grid must land on the block at its feed points:
 

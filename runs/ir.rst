@@ -256,9 +256,16 @@ ir-2 and ir-3 went through the clock tree, routing and the final stage:
 The router's count includes its 2,064 markers at the notch pins, so the new
 grid added none.
 
+Sign-off groups
+---------------
+
+Sign-off's grid group passed on the placed design of run ir-2 (7 of 7 items).
+On the final layout of run ir-3, with the block's configuration, the grid
+(7 of 7), macros (11 of 11) and routing (6 of 6) groups passed.
+
 Not checked
 -----------
 
-Sign-off's grid group passed on the placed design of run ir-2 (7 of 7
-items). Sign-off's drop analysis and its DRC of the new V4, V6, V7 and V8
-arrays were not run.
+Sign-off's drop analysis was not run, so the figures here are the flow's and
+OpenROAD's. Placement changed with the grid, and the slack above is the
+flow's own.
