@@ -261,7 +261,10 @@ Sign-off groups
 
 Sign-off's grid group passed on the placed design of run ir-2 (7 of 7 items).
 On the final layout of run ir-3, with the block's configuration, the grid
-(7 of 7), macros (11 of 11) and routing (6 of 6) groups passed.
+(7 of 7), macros (11 of 11), routing (6 of 6) and drc (3 of 3) groups passed.
+The deck ran on 97 of the die's 484 windows and found no class of marker
+beyond those that stock blocks break, so the new V4 to V8 arrays brought no
+new rule into play there.
 
 Not checked
 -----------
