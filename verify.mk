@@ -27,7 +27,7 @@ NETLIST_STAGE   = $(if $(and $(if $(VERIFY_STAGE),,1),$(shell [ -f $(FINAL_NETLI
     && echo 1)),final,$(LAYOUT_STAGE))
 LAYOUT_NETLIST  = $(NETLIST_DIR)/$(NETLIST_STAGE).v
 
-.PHONY: clock-check lane-table scan-sim fourstate equivalence equivalence-synth test-verify verify
+.PHONY: clock-check lane-table hold-classes scan-sim fourstate equivalence equivalence-synth test-verify verify
 
 # every check of this file, as make signoff runs them
 verify: clock-check lane-table scan-sim fourstate equivalence
@@ -88,6 +88,16 @@ lane-table:
 	    grep '^lane:' $(REPORT_DIR)/lane_table.$$corner.log; \
 	done
 	LANE_DOCUMENT=$(LANE_DOCUMENT) tclsh scripts/lane_table.tcl
+
+# count the hold delay cells of the last layout, or of HOLD_DB, by what they repair
+HOLD_DB    ?= $(LAYOUT_DB)
+HOLD_TABLE ?= $(REPORT_DIR)/hold_classes.$(LAYOUT_STAGE).txt
+hold-classes:
+	@test -f "$(HOLD_DB)" || { echo "$@: FAIL, no layout database $(HOLD_DB)"; exit 2; }
+	@mkdir -p $(REPORT_DIR) $(dir $(HOLD_TABLE))
+	HOLD_DB=$(HOLD_DB) HOLD_OUTPUT=$(HOLD_TABLE) $(VERIFY_PNR) scripts/hold_classes.tcl \
+	    > $(HOLD_TABLE:.txt=.log) 2>&1 || { tail -20 $(HOLD_TABLE:.txt=.log); exit 1; }
+	@cat $(HOLD_TABLE)
 
 # shift a pattern through every chain of the last netlist
 scan-sim:
