@@ -67,6 +67,15 @@ proc repair_hold {margin args} {
     lassign [input_nets $::env(CTS_HOLD_FREE_INPUTS) $margin] ports lane_nets
     lappend kept {*}$lane_nets
     puts "hold: [llength $lane_nets] nets of $ports lane inputs with hold margin kept free of hold cells"
+
+    # leave out the nets at the pins, which the placement keeps free of hold cells for good
+    set pin_nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getNet] ne "NULL"} {
+            dict set pin_nets [[$bterm getNet] getName] 1
+        }
+    }
+    set kept [lmap net $kept {expr {[dict exists $pin_nets [get_full_name $net]] ? [continue] : $net}}]
     if {[llength $kept]} {
         set_dont_touch $kept
     }

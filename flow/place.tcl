@@ -13,9 +13,25 @@ foreach macro $::env(MACRO_MASTERS) {
 
 set_dont_use $::env(PLACE_DONT_USE)
 set density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/port_buffers.tcl
 
-# place once to find the registers' neighbours, then stitch the chains by location
+# place once to find the registers' neighbours, with the port buffers at their pins
+foreach {buffer x y} $port_places {
+    $buffer setPlacementStatus FIRM
+}
 global_placement -timing_driven -density $density
+
+# legalize the port buffers beside their pins and hold them there
+foreach {buffer x y} $port_places {
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $x $y
+}
+detailed_placement
+foreach {buffer x y} $port_places {
+    $buffer setPlacementStatus FIRM
+}
+
+# stitch the chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 
@@ -48,7 +64,7 @@ foreach bterm [$block getBTerms] {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm [[inner_net [$bterm getName]] getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
             continue
@@ -108,5 +124,16 @@ close $timing
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+
+# report how far the port buffers lie from their pins
+set farthest 0.0
+foreach port [array names port_buffer] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set cell [$port_buffer($port) getBBox]
+    set distance [expr {(abs([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) +
+        abs([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax])) / 2.0 / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "place: %d port buffers, the farthest %.1f um from its pin" [array size port_buffer] $farthest]
 
 write_checkpoint_files

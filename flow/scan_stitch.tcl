@@ -208,17 +208,13 @@ proc place_between {inst a b} {
     $inst setLocation [expr {($xa + $xb) / 2}] [expr {($ya + $yb) / 2}]
     $inst setPlacementStatus PLACED
 }
+
+# find the net of a scan port behind its port buffer
 proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    if {$bterm eq "NULL"} {
+    if {[$::block findBTerm $name] eq "NULL"} {
         error "scan: no port $name"
     }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
+    return [inner_net $name]
 }
 
 proc lockup_after {previous source chain} {
@@ -313,7 +309,9 @@ foreach inst [$block getInsts] {
 # build the scan enable's buffer tree by location, a buffer for each group of neighbouring loads
 set loads {}
 foreach iterm [$scan_enable getITerms] {
-    lappend loads [list $iterm [centre [$iterm getInst]]]
+    if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm [centre [$iterm getInst]]]
+    }
 }
 set level 0
 while {[llength $loads] > $fanout} {
