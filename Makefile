@@ -78,7 +78,8 @@ $(PDN_OUT): $(PDN_DIR)/inputs.md5
 pdn: $(PDN_OUT)
 
 # placement, scan stitching and repair
-PLACE_INPUTS := $(PDN_OUT) $(SDC_FUNC) flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/load.tcl tools/tools.mk
+PLACE_INPUTS := $(PDN_OUT) $(SDC_FUNC) flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
+    flow/scan_enable.tcl flow/load.tcl tools/tools.mk
 $(PLACE_DIR)/inputs.md5: FORCE | $(PDN_OUT)
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_VARIABLES))
 

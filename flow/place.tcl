@@ -35,8 +35,9 @@ foreach {buffer x y} $port_places {
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_connect
 
-# place the new scan cells among the others, then legalize
+# place the new scan cells among the others, build the scan enable's tree on that placement, then legalize
 global_placement -incremental -density $density
+source $::env(FLOW_DIR)/scan_enable.tcl
 detailed_placement
 
 # repair slew, load and fanout, then setup at both corners; hold waits for the clock tree
@@ -135,5 +136,23 @@ foreach port [array names port_buffer] {
     set farthest [expr {max($farthest, $distance)}]
 }
 puts [format "place: %d port buffers, the farthest %.1f um from its pin" [array size port_buffer] $farthest]
+
+# report the worst slew in the scan enable's tree, with the enable free for once, because the estimate leaves out the
+# wires of constant nets
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+estimate_parasitics -placement
+foreach {kind pins} [list "scan enable pin" [get_pins -quiet -hierarchical */SE] \
+    "scan enable buffer" [get_pins -quiet scan_enable_*_buffer/A]] {
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "place: worst slew at a %s %.1f ps, %s" $kind $worst_slew $worst_pin]
+}
 
 write_checkpoint_files

@@ -5,7 +5,6 @@ set db      [ord::get_db]
 set dbu     [$block getDbUnitsPerMicron]
 set chains  $::env(SCAN_CHAINS)
 set stripe  [expr {round($::env(SCAN_STRIPE) * $dbu)}]
-set fanout  $::env(SCAN_ENABLE_FANOUT)
 set lockup  [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer  [$db findMaster $::env(SCAN_BUFFER_CELL)]
 
@@ -306,41 +305,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# build the scan enable's buffer tree by location, a buffer for each group of neighbouring loads
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend loads [list $iterm [centre [$iterm getInst]]]
-    }
-}
-set level 0
-while {[llength $loads] > $fanout} {
-    set ordered [serpentine $loads]
-    set next {}
-    for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
-        set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
-        set tree_buffer [odb::dbInst_create $block $buffer "scan_enable_buffer_${level}_[expr {$start / $fanout}]"]
-        set net [odb::dbNet_create $block "scan_enable_${level}_[expr {$start / $fanout}]"]
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $net
-            lassign [centre [$iterm getInst]] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        [$tree_buffer findITerm Y] connect $net
-        set count [llength $group]
-        $tree_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $tree_buffer setPlacementStatus PLACED
-        set input [$tree_buffer findITerm A]
-        $input connect $scan_enable
-        lappend next [list $input [centre $tree_buffer]]
-    }
-    set loads $next
-    incr level
-}
-puts $report "lockup latches: $lockups, scan enable tree levels: $level"
+puts $report "lockup latches: $lockups"
 close $report
-puts "scan: stitched $total flops into $chains chains over [llength $domains] domains with $lockups lockup latches, scan enable tree of $level levels"
+puts "scan: stitched $total flops into $chains chains over [llength $domains] domains with $lockups lockup latches"
