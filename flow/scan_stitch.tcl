@@ -4,7 +4,6 @@ set block   [ord::get_db_block]
 set db      [ord::get_db]
 set dbu     [$block getDbUnitsPerMicron]
 set chains  $::env(SCAN_CHAINS)
-set stripe  [expr {round($::env(SCAN_STRIPE) * $dbu)}]
 set lockup  [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer  [$db findMaster $::env(SCAN_BUFFER_CELL)]
 
@@ -13,19 +12,42 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# order objects along horizontal stripes, west to east and back, so that neighbours in the order lie close
-proc serpentine {items} {
+# number a point along a Hilbert curve over the die, in steps of about a micron, so that neighbours in the order
+# lie close in both directions and a run of the order stays within a small region
+set die_box [$block getDieArea]
+set curve_step $dbu
+set curve_size 1
+while {$curve_size * $curve_step < max([$die_box dx], [$die_box dy])} {
+    set curve_size [expr {$curve_size * 2}]
+}
+proc curve_index {point} {
+    lassign $point x y
+    set x [expr {$x / $::curve_step}]
+    set y [expr {$y / $::curve_step}]
+    set n $::curve_size
+    set index 0
+    for {set side [expr {$n / 2}]} {$side > 0} {set side [expr {$side / 2}]} {
+        set rx [expr {($x & $side) > 0}]
+        set ry [expr {($y & $side) > 0}]
+        incr index [expr {$side * $side * ((3 * $rx) ^ $ry)}]
+        if {$ry == 0} {
+            if {$rx == 1} {
+                set x [expr {$n - 1 - $x}]
+                set y [expr {$n - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# order items, each a name and a point, along the curve
+proc curve_order {items} {
     set keyed {}
     foreach item $items {
-        lassign [lindex $item 1] x y
-        set band [expr {$y / $::stripe}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [lindex $item 0]]
+        lappend keyed [list [curve_index [lindex $item 1]] [lindex $item 0]]
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
-    }
-    return $ordered
+    return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }
 
 # count the inverters between a clock pin and the first cell that is no buffer or inverter, such as the clock mux
@@ -170,13 +192,48 @@ proc domain_order {a b} {
     return [expr {$by_clock != 0 ? $by_clock : [string compare [string match *:fall $a] [string match *:fall $b]]}]
 }
 set domains [lsort -command domain_order [array names members]]
+
+# keep the flops behind one clock gate together, since the tree gives each gate a branch of its own, and place each
+# group on the curve at its centre; the free flops go on the curve one by one, where the tree's leaves gather them
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
 set sequence {}
+set gated 0
 foreach name $domains {
     set items {}
+    array unset group
     foreach inst $members($name) {
-        lappend items [list $inst [centre $inst]]
+        set gate [gate_of $inst]
+        if {$gate eq ""} {
+            lappend items [list [list $inst] [centre $inst]]
+        } else {
+            lappend group($gate) $inst
+        }
     }
-    lappend sequence {*}[serpentine $items]
+    foreach gate [array names group] {
+        set sum_x 0
+        set sum_y 0
+        set points {}
+        foreach inst $group($gate) {
+            lassign [centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend points [list $inst [list $x $y]]
+        }
+        set count [llength $group($gate)]
+        lappend items [list [curve_order $points] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+        incr gated $count
+    }
+    foreach run [curve_order $items] {
+        lappend sequence {*}$run
+    }
 }
 
 # cut the sequence into equal chains, but never in front of a falling-edge flop: the scan input changes on the
@@ -233,6 +290,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$last < $first} {
         error "scan: chain $chain is empty"
     }
+
+    # begin the chain at the flop of its first domain that lies nearest its scan input's pin, because the scan
+    # input's budget leaves little for a wire across the die, while a hop within the domain has a whole period
+    set pin_box [[lindex [[$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getBPins] 0] getBBox]
+    set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set nearest $first
+    for {set index $first} {$index <= $last && $domain([lindex $sequence $index]) eq $domain([lindex $sequence $first])} \
+        {incr index} {
+        lassign [centre [lindex $sequence $index]] x y
+        lassign [centre [lindex $sequence $nearest]] best_x best_y
+        if {abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1]) <
+            abs($best_x - [lindex $pin_point 0]) + abs($best_y - [lindex $pin_point 1])} {
+            set nearest $index
+        }
+    }
+    set sequence [linsert [lreplace $sequence $nearest $nearest] $first [lindex $sequence $nearest]]
+
     set previous ""
     set source [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
     set segments {}
@@ -307,4 +381,4 @@ foreach inst [$block getInsts] {
 
 puts $report "lockup latches: $lockups"
 close $report
-puts "scan: stitched $total flops into $chains chains over [llength $domains] domains with $lockups lockup latches"
+puts "scan: stitched $total flops into $chains chains over [llength $domains] domains with $lockups lockup latches, $gated flops kept with their clock gates"
