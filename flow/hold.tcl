@@ -88,10 +88,11 @@ proc repair_hold {margin args} {
     set_dont_use $::env(CTS_HOLD_CELLS)
 }
 
-# pad the ends that the repair left, where their only free nets lie further back on the path: put the longest
-# delay cell before the last cell input on the worst hold path whose net is no crossing's, until the end meets
+# pad the ends that the repair left, where their only free nets lie further back on the path: put the shortest
+# delay cell before the cell input with the most setup slack on the worst hold path whose net is no crossing's,
+# until the end meets, so that the padding takes no path past its setup limit
 proc pad_missed_ends {margin kept} {
-    set cell [lindex $::env(CTS_HOLD_CELLS) end]
+    set cell [lindex $::env(CTS_HOLD_CELLS) 0]
     set padded 0
     foreach corner {fast slow} {
         with_output_to_variable text [list report_checks -path_delay min -corner $corner -group_path_count 1000 \
@@ -107,12 +108,17 @@ proc pad_missed_ends {margin kept} {
                     break
                 }
                 set target ""
+                set room ""
                 foreach line [split $path "\n"] {
                     if {[llength $line] >= 4 && [lindex $line 2] in {^ v}} {
                         set pin [get_pins -quiet [lindex $line 3]]
                         if {[llength $pin] == 1 && [get_property $pin direction] eq "input" && $pin ne $end &&
                             ![get_property $pin is_clock] && [get_full_name [get_nets -of_objects $pin]] ni $kept} {
-                            set target $pin
+                            set setup [get_property $pin slack_max]
+                            if {$room eq "" || $setup >= $room} {
+                                set target $pin
+                                set room $setup
+                            }
                         }
                     }
                 }
