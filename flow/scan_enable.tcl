@@ -122,9 +122,29 @@ foreach inst $removed {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
+
+# take a clock gate's load at the centre of the registers that it clocks, where the tree stage will move the gate
+proc load_point {iterm} {
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+        return [centre $inst]
+    }
+    set points {}
+    foreach load [[$gated getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend points [centre [$load getInst]]
+        }
+    }
+    if {[llength $points] == 0} {
+        return [centre $inst]
+    }
+    return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
 set loads {}
 foreach iterm $sinks {
-    lappend loads [list $iterm [centre [$iterm getInst]] [pin_load $iterm]]
+    lappend loads [list $iterm [load_point $iterm] [pin_load $iterm]]
 }
 set se_loads [llength $loads]
 set level 0
