@@ -66,9 +66,6 @@ foreach bterm [$block getBTerms] {
     incr by_hand
 }
 
-# give the shift clock's port the clock roots' buffer, because its net runs across the die to every domain's clock mux
-$port_buffer($::env(SCAN_CLOCK_PORT)) swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-
 # find each buffer's place beside its pin: the nearest point of the nearest row
 set rows [$block getRows]
 set port_places {}
