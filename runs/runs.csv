@@ -7,3 +7,5 @@ flow-15,26a6d81,final,0.9,0,4.5,0,1061,23438,whole sign-off run full1 on this la
 flow-final2,working tree after 26a6d81,final,9.1,0,5.7,0,2064,22379,pins inside the die; sign-off run full2: routing and lvs clean
 flow-19,86957e0,final,8.9,0,3.9,0,2064,23400,fence on the corner side; sign-off routing item passes; rx lane skew 6.2 ps
 ci-local,2906cb7,final,8.88,0,3.9,0,2064,,make ci end to end at 8 threads: function OPEN (mutants 25 of 30), route gate, early, checks and equivalence pass
+flow-r4,4a7e7f7,final,1.12,0,4.87,0,2686,23532,netlist with the macro clock gates; 6258 delay cells at the tree stage
+flow-h_flowe,1230335,final,11.64,0,2.70,0,2064,23662,port buffers and placed scan enable tree; sign-off electrical items pass; 3937 delay cells at the tree stage
