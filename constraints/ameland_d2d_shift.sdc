@@ -57,3 +57,30 @@ set_output_delay -clock tx0_fwd_clk -min 0 [get_ports tx0_data*]
 set_output_delay -clock tx0_fwd_clk -max $shift_budget [get_ports tx0_data*]
 set_output_delay -clock tx1_fwd_clk -min 0 [get_ports tx1_data*]
 set_output_delay -clock tx1_fwd_clk -max $shift_budget [get_ports tx1_data*]
+
+# Paths that shift no data
+# With scan_en held at 1 every scan flop takes SI and ignores D, but the timer checks hold at D all the same. Drop hold
+# only into the pins below, whose flops either ignore their D pin while the chains shift or are in no chain. The shift
+# proof (make shift-proof) shows on the final netlist that no output of these flops reaches an SI, SE, clock or
+# asynchronous pin of a shifting register, and setup stays checked on every one of these paths.
+
+# Drop hold into the first stage of every two-flop synchronizer. These are plain flops, kept out of the chains, that
+# feed only their own second stage.
+set_false_path -hold -to [get_pins {*sync.bits*u_first/D}]
+
+# Drop removal into the link resets' synchronizers. In scan mode their reset inputs follow link control's scan flops,
+# which shift, but the synchronizer flops are in no chain and their outputs reach only D pins of scan flops.
+set_false_path -hold -to [get_pins {u_tx_wr_reset.u_first/RESETN u_tx_wr_reset.u_second/SETN
+    u_tx_rd_reset.u_first/RESETN u_tx_rd_reset.u_second/SETN
+    link*.u_rx_link_reset.u_first/RESETN link*.u_rx_link_reset.u_second/SETN}]
+
+# Drop hold from the rx lanes into the D pins of their capture flops, which take SI while the chains shift.
+set_false_path -hold -from [get_ports {rx0_data* rx1_data*}] -to [get_pins {link*.u_unpacker.capture*/D}]
+
+# Drop hold on the configuration snapshot from the ring into the D pins of link control's scan flops, a crossing that
+# the ring and core trees time apart here although both carry scan_clk.
+set_false_path -hold -from [get_cells {u_ring.shadow*}] -to [get_pins {u_link.*/D}]
+
+# Drop hold on the release FIFO words from the tx end into the D pins of the miss trackers' scan flops, a crossing
+# that the tx and core trees time apart here.
+set_false_path -hold -from [get_cells {link*.u_release_fifo.mem*}] -to [get_pins {link*.u_miss.*/D}]
