@@ -27,10 +27,10 @@ NETLIST_STAGE   = $(if $(and $(if $(VERIFY_STAGE),,1),$(shell [ -f $(FINAL_NETLI
     && echo 1)),final,$(LAYOUT_STAGE))
 LAYOUT_NETLIST  = $(NETLIST_DIR)/$(NETLIST_STAGE).v
 
-.PHONY: clock-check lane-table scan-sim fourstate equivalence equivalence-synth test-verify verify
+.PHONY: clock-check lane-table scan-sim shift-proof fourstate equivalence equivalence-synth test-verify verify
 
 # every check of this file, as make signoff runs them
-verify: clock-check lane-table scan-sim fourstate equivalence
+verify: clock-check lane-table scan-sim shift-proof fourstate equivalence
 
 # find the last netlist: the final one without taps, fill and decap, or else the last database's, written where it is
 # older than its source
@@ -96,6 +96,22 @@ scan-sim:
 	    --chains-report $(SCAN_REPORT) --chains $(SCAN_CHAINS) --liberty $(SIM_LIBERTY) \
 	    --work $(BUILD)/scan_sim/$(NETLIST_STAGE) --simulate $(SIM_HOOK)
 
+# the shift mode's hold exceptions on the last netlist: no output of their flops, nor of the link resets' registers,
+# reaches an SI, SE, clock or asynchronous pin of a shifting register
+SDC_SHIFT           ?= constraints/ameland_d2d_shift.sdc
+SHIFT_PROOF_RESETS  := u_link.link_wr_rst_n* u_link.link_rd_rst_n*
+SHIFT_PROOF_EXTRA   ?=
+SHIFT_PROOF_NETLIST ?=
+SHIFT_PROOF_LOG     ?= $(REPORT_DIR)/shift_proof.log
+shift-proof:
+	$(layout_netlist)
+	@mkdir -p $(dir $(SHIFT_PROOF_LOG))
+	@PROOF_NETLIST=$(or $(SHIFT_PROOF_NETLIST),$(LAYOUT_NETLIST)) PROOF_SDC=$(SDC_SHIFT) PROOF_EXTRA_SDC=$(SHIFT_PROOF_EXTRA) \
+	    PROOF_RESETS="$(SHIFT_PROOF_RESETS)" $(VERIFY_PNR) scripts/shift_proof.tcl > $(SHIFT_PROOF_LOG) 2>&1 \
+	    || { grep '^shift-proof:' $(SHIFT_PROOF_LOG); tail -3 $(SHIFT_PROOF_LOG); exit 1; }
+	@grep '^shift-proof:' $(SHIFT_PROOF_LOG)
+	@grep -q '^shift-proof: PASS' $(SHIFT_PROOF_LOG)
+
 # no control output unknown after the minimum reset lengths, on the RTL from unknown state
 FOURSTATE_DIR ?= $(BUILD)/fourstate
 FOURSTATE_RTL ?= $(SYNTH_RTL)
@@ -124,4 +140,5 @@ test-verify:
 	$(layout_netlist)
 	SIM_THREADS=$(VERIFY_THREADS) EQUIV_THREADS=$(VERIFY_THREADS) $(PYTHON) scripts/test_verify.py \
 	    --netlist $(LAYOUT_NETLIST) --synth-netlist $(SYNTH_NETLIST) --chains-report $(SCAN_REPORT) \
-	    --liberty $(SIM_LIBERTY) --simulate $(SIM_HOOK) --equivalence $(EQUIV_HOOK) --work $(BUILD)/test_verify
+	    --liberty $(SIM_LIBERTY) --simulate $(SIM_HOOK) --equivalence $(EQUIV_HOOK) --work $(BUILD)/test_verify \
+	    $(if $(TEST_VERIFY_ONLY),--only "$(TEST_VERIFY_ONLY)")

@@ -12,8 +12,13 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 
+ONLY = None
+
+
 def run(name, command, expected_status, message, env=None, timeout=3600):
     """Run a check on a bad input; it passes when the check fails with an expected status and the message."""
+    if ONLY and ONLY not in name:
+        return None
     print(f"test: {name}")
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout,
                             env={**os.environ, **(env or {})})
@@ -27,6 +32,29 @@ def run(name, command, expected_status, message, env=None, timeout=3600):
     return False
 
 
+def rewire(netlist, case, output):
+    """Copy a netlist with one input pin moved onto another instance's output net, as the case file names them."""
+    source, source_pin, target, target_pin = [line for line in case.read_text().splitlines()
+                                              if line.strip() and not line.startswith("#")][0].split()
+    text = netlist.read_text()
+
+    def connection(instance, pin):
+        head = text.find(f" \\{instance} ")
+        if head < 0:
+            raise SystemExit(f"not ok: {instance} is not in {netlist}")
+        at = text.find(f".{pin}(", head)
+        end = text.find(")", at)
+        if at < 0 or end < 0 or ";" in text[head:at]:
+            raise SystemExit(f"not ok: {instance} has no pin {pin} in {netlist}")
+        return at + len(pin) + 2, end
+
+    start, end = connection(source, source_pin)
+    net = text[start:end]
+    start, end = connection(target, target_pin)
+    output.write_text(text[:start] + net + text[end:])
+    print(f"test: {target} {target_pin} now on {net}, the {source_pin} net of {source}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -36,7 +64,10 @@ def main():
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--equivalence", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--only", help="run only the cases whose name holds this text")
     args = parser.parse_args()
+    global ONLY
+    ONLY = args.only
     work = Path(args.work).resolve()
     if work.exists():
         shutil.rmtree(work)
@@ -68,6 +99,23 @@ def main():
                         args.chains_report, "--liberty", *args.liberty, "--work", str(work / "scan"),
                         "--simulate", args.simulate], 1, "scan: chain 3: "))
 
+    # shift proof: a hold exception into SI pins, a synchronizer's first stage wired to an SI, and constraints that
+    # can't be read
+    proof = ["make", "--no-print-directory", "shift-proof"]
+    results.append(run("shift proof with a hold exception into SI pins",
+                       proof + [f"SHIFT_PROOF_EXTRA={CASES / 'shift_proof_si_exception.sdc'}",
+                                f"SHIFT_PROOF_LOG={work / 'proof' / 'si_exception.log'}"], 2,
+                       "the SI pin of a scan flop, which shifts"))
+    rewired = work / "shift_proof_sync_to_si.v"
+    if not ONLY or "shift proof" in ONLY:
+        rewire(Path(args.netlist), CASES / "shift_proof_sync_to_si.txt", rewired)
+    results.append(run("shift proof with a synchronizer first stage wired to an SI",
+                       proof + [f"SHIFT_PROOF_NETLIST={rewired}", f"SHIFT_PROOF_LOG={work / 'proof' / 'sync_to_si.log'}"],
+                       2, "u_link.u_sync.bits[9].u_first/D reaches u_ring.chain[3]$_DFFE_PP_/SI"))
+    results.append(run("shift proof without its constraints",
+                       proof + [f"SDC_SHIFT={work / 'proof' / 'absent.sdc'}", f"SHIFT_PROOF_LOG={work / 'proof' / 'absent.log'}"],
+                       2, "shift-proof: FAIL, missing"))
+
     # four-state reset: a write response register that holds its value through reset
     rtl = work / "fourstate_rtl"
     shutil.copytree(ROOT / "rtl", rtl / "rtl", ignore=shutil.ignore_patterns("macros"))
@@ -92,6 +140,7 @@ def main():
         results.append(run("equivalence of a netlist with an AND turned into an OR",
                            [args.equivalence, "test_and_as_or", str(mutated)], (1, 2), "equivalence: FAIL"))
 
+    results = [result for result in results if result is not None]
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
     return passed == len(results)
