@@ -115,6 +115,18 @@ proc scan_enable_high {instance} {
     return [expr {[llength $pins] == 1 && [logic [lindex $pins 0]] eq "1"}]
 }
 
+# true of a clock gate that clocks memories alone, which are in no chain
+proc macros_only {instance} {
+    foreach output [outputs $instance] {
+        foreach load [get_pins -of_objects [$output net] -filter "direction == input"] {
+            if {[role [$load instance]] ne "macro"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # judge a pin that a walk reaches; return the pins to walk on from, or refuse the pin. A walk from a register of a
 # chain may reach the chain's next SI pin or lockup latch, which is the shift itself.
 proc reached {pin from in_chain} {
@@ -141,7 +153,7 @@ proc reached {pin from in_chain} {
             return {}
         }
         gate {
-            if {$port ne "ENA" || ![scan_enable_high $instance]} {
+            if {$port ne "ENA" || ![scan_enable_high $instance] && ![macros_only $instance]} {
                 refuse "$from reaches $label, the $port pin of a clock gate"
             }
             return {}
