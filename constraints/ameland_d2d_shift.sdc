@@ -74,9 +74,6 @@ set_false_path -hold -to [get_pins {u_tx_wr_reset.u_first/RESETN u_tx_wr_reset.u
     u_tx_rd_reset.u_first/RESETN u_tx_rd_reset.u_second/SETN
     link*.u_rx_link_reset.u_first/RESETN link*.u_rx_link_reset.u_second/SETN}]
 
-# Drop hold from the rx lanes into the D pins of their capture flops, which take SI while the chains shift.
-set_false_path -hold -from [get_ports {rx0_data* rx1_data*}] -to [get_pins {link*.u_unpacker.capture*/D}]
-
 # Drop hold on the configuration snapshot from the ring into the D pins of link control's scan flops, a crossing that
 # the ring and core trees time apart here although both carry scan_clk.
 set_false_path -hold -from [get_cells {u_ring.shadow*}] -to [get_pins {u_link.*/D}]
@@ -84,3 +81,13 @@ set_false_path -hold -from [get_cells {u_ring.shadow*}] -to [get_pins {u_link.*/
 # Drop hold on the release FIFO words from the tx end into the D pins of the miss trackers' scan flops, a crossing
 # that the tx and core trees time apart here.
 set_false_path -hold -from [get_cells {link*.u_release_fifo.mem*}] -to [get_pins {link*.u_miss.*/D}]
+
+# Drop hold on the entry FIFO words from the core end into the tx end, at the D pins of the packers' scan flops and at
+# the read address of the write-combining memories, which are in no chain.
+set_false_path -hold -from [get_cells {link*.u_entry_fifo.mem*}] \
+    -to [get_pins {link*.u_packer.*/D link*.u_wcb.data*.u_ram.u_macro/raddr_in*}]
+
+# Drop hold from link control's reset registers into the D pins of the packers' and unpackers' scan flops, which the
+# reset synchronizers' bypass reaches in scan mode.
+set_false_path -hold -from [get_cells {u_link.link_wr_rst_n* u_link.link_rd_rst_n*}] \
+    -to [get_pins {link*.u_packer.*/D link*.u_unpacker.*/D}]

@@ -216,8 +216,8 @@ proc walk {drivers from {in_chain 0}} {
 }
 set walked {}
 
-# judge the endpoints of each hold exception: a scan flop's D pin while SE is high, or a pin of a flop in no chain,
-# walked on from the flop's outputs
+# judge the endpoints of each hold exception: a scan flop's D pin while SE is high, or a pin of a flop or memory in no
+# chain, walked on from its outputs
 set checked 0
 foreach exception $exceptions {
     lassign $exception command site arguments
@@ -248,7 +248,7 @@ foreach exception $exceptions {
                 }
                 incr scan_ends
             }
-            register {
+            register - macro {
                 incr plain_ends
                 incr steps [walk [outputs $instance] $label]
             }
@@ -258,7 +258,7 @@ foreach exception $exceptions {
         }
     }
     incr checked [expr {$scan_ends + $plain_ends}]
-    puts "shift-proof: $site: [llength $ends] pins, $scan_ends D pins of scan flops with SE at 1, $plain_ends of flops in no chain, $steps pins walked"
+    puts "shift-proof: $site: [llength $ends] pins, $scan_ends D pins of scan flops with SE at 1, $plain_ends of flops or memories in no chain, $steps pins walked"
 }
 
 # walk the internally generated resets from their registers' outputs
