@@ -74,6 +74,11 @@ set_false_path -hold -to [get_pins {u_tx_wr_reset.u_first/RESETN u_tx_wr_reset.u
     u_tx_rd_reset.u_first/RESETN u_tx_rd_reset.u_second/SETN
     link*.u_rx_link_reset.u_first/RESETN link*.u_rx_link_reset.u_second/SETN}]
 
+# Bound the rx lanes to one shift period as asynchronous inputs, which they are in this mode because the far end does
+# not shift with scan_clk, and drop their hold into the capture flops' D pins, which take SI while the chains shift.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rx0_data* rx1_data*}]
+set_false_path -hold -from [get_ports {rx0_data* rx1_data*}] -to [get_pins {link*.u_unpacker.capture*/D}]
+
 # Drop hold on the configuration snapshot from the ring into the D pins of link control's scan flops, a crossing that
 # the ring and core trees time apart here although both carry scan_clk.
 set_false_path -hold -from [get_cells {u_ring.shadow*}] -to [get_pins {u_link.*/D}]

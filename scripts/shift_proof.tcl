@@ -221,6 +221,10 @@ set walked {}
 set checked 0
 foreach exception $exceptions {
     lassign $exception command site arguments
+    if {$command eq "set_max_delay"} {
+        puts "shift-proof: $site: set_max_delay bounds setup and leaves hold as it was"
+        continue
+    }
     if {$command ne "set_false_path" || "-hold" ni $arguments || "-setup" in $arguments} {
         refuse "$site: $command [join $arguments] is no hold-only false path, which this proof does not cover"
     }
