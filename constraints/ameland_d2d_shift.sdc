@@ -60,9 +60,9 @@ set_output_delay -clock tx1_fwd_clk -max $shift_budget [get_ports tx1_data*]
 
 # Paths that shift no data
 # With scan_en held at 1 every scan flop takes SI and ignores D, but the timer checks hold at D all the same. Drop hold
-# only into the pins below, whose flops either ignore their D pin while the chains shift or are in no chain. The shift
-# proof (make shift-proof) shows on the final netlist that no output of these flops reaches an SI, SE, clock or
-# asynchronous pin of a shifting register, and setup stays checked on every one of these paths.
+# only into the pins below, whose flops either ignore their D pin while the chains shift or, like the memories, are in
+# no chain. The shift proof (make shift-proof) shows on the final netlist that no output of these flops reaches an SI,
+# SE, clock or asynchronous pin of a shifting register. Setup stays checked or bounded on every one of these paths.
 
 # Drop hold into the first stage of every two-flop synchronizer. These are plain flops, kept out of the chains, that
 # feed only their own second stage.
