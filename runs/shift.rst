@@ -36,7 +36,7 @@ an SI, SE, clock or asynchronous pin of a scan flop, a lockup latch or a scan
 output. On flow run 19's netlist::
 
     shift-proof: ameland_d2d_shift.sdc:69: 189 pins, 7 D pins of scan flops with SE at 1, 182 of flops or memories in no chain, 323 pins walked
-    shift-proof: ameland_d2d_shift.sdc:93: 896 pins, 800 D pins of scan flops with SE at 1, 96 of flops or memories in no chain, 1714 pins walked
+    shift-proof: ameland_d2d_shift.sdc:92: 896 pins, 800 D pins of scan flops with SE at 1, 96 of flops or memories in no chain, 1714 pins walked
     shift-proof: PASS, 8 exceptions over 4486 pins and 2 reset registers
 
 ``make test-verify TEST_VERIFY_ONLY="shift proof"`` shows it failing on an
