@@ -126,9 +126,18 @@ In a run of ``--only sdc,constrained,exceptions -j 2`` the functional audit
 ran alone for 18 minutes and the shift audit had not started, so that run was
 stopped. The shift audit was then run with a copy of the configuration
 without the functional mode, which is not committed: ``signoff run
-shift_only.toml --only sdc,constrained,exceptions -j 2``. It read the
-constraints in 4 minutes and traced the ports before the exceptions in
-34 minutes, 1,995 rows at 40 to 110 a minute, outputs being the quicker.
+shift_only.toml --only sdc,constrained,exceptions -j 2``. The whole run took 88 minutes
+and the audit 78 of them (05:09 to 06:27), well inside ``patience = 8``::
+
+    PASS  exceptions   3 of 3 items passed, 5270 s
+    FAIL  constrained  10 of 12 items passed, 5270 s
+            fail input_delay/shift: 5 inputs have no set_input_delay: core_clk, ring_clk, rx0_clk, rx1_clk, tx_clk
+            fail held: 2 resets or [[inserted]] enables keep one value in every mode (free them, or add the other [[mode]]): core_rst_n, scan_en
+
+The held item and the sdc check's target and unmatched items fail only because
+the copy has no functional mode. The functional clock inputs, which the root
+muxes block in shift, have no input delay in the shift constraints; that is
+still open. The port_hold item passes with the rx lanes bounded.
 
 Results
 -------
@@ -140,7 +149,7 @@ hold/shift/SS            -311 ps, 541 endpoints (full2)   -174 ps, 17 endpoints
 hold/shift/TT            -221 ps, 539 endpoints (full2)   -119 ps, 16 endpoints
 hold/shift/FF            -172 ps, 541 endpoints (full2)   -86 ps, 17 endpoints
 removal/shift            -18 ps at FF, 2 endpoints        passes at SS, TT and FF
-shift audit at SS        not finished in 60 min (full1)   before the exceptions in 38 min
+shift audit at SS        not finished in 60 min (full1)   finished in 78 min
 =======================  ===============================  ===============================
 
 Not checked here: the functional mode's audit, which was stopped after 18
