@@ -210,6 +210,38 @@ foreach inst [$block getInsts] {
     }
 }
 
+# close the slots between neighbouring macros on the layers that their obstructions fill: a slot is under 0.2 um
+# wide, and a wire that the router threads through it breaks corner and end-of-line spacing to both macros
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set tech  [ord::get_db_tech]
+set reach [expr {round($::env(FP_SLOT_WIDTH) * $dbu)}]
+set slots 0
+foreach first $macros {
+    foreach second $macros {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set x0 ""
+        if {[$b xMin] > [$a xMax] && [$b xMin] - [$a xMax] <= $reach && [$b yMin] < [$a yMax] && [$a yMin] < [$b yMax]} {
+            lassign [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]] x0 y0 x1 y1
+        } elseif {[$b yMin] > [$a yMax] && [$b yMin] - [$a yMax] <= $reach && [$b xMin] < [$a xMax] && [$a xMin] < [$b xMax]} {
+            lassign [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]] x0 y0 x1 y1
+        }
+        if {$x0 eq ""} {
+            continue
+        }
+        foreach layer $::env(FP_SLOT_LAYERS) {
+            odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+        incr slots
+    }
+}
+puts "floorplan: $slots slots between neighbouring macros closed on $::env(FP_SLOT_LAYERS)"
+
 # place the pins by query
 source $::env(FLOW_DIR)/pins.tcl
 
