@@ -32,25 +32,33 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set buffered [array size port_buffer]
-
-# take the buffers off the forwarded clocks again: each clock's inverter drives its port, and the tree stage hangs
-# that inverter on the lane registers' leaf net
-foreach port $::env(CTS_FORWARD_PORTS) {
-    if {![info exists port_buffer($port)]} {
+# take the buffers off the tx lanes and the forwarded clocks again: each of these ports is driven by an inverter
+# of its own, which the lane placement puts beside the pin and which already isolates the port, and a buffer
+# behind it would add 30 ps to data that the forwarded clock does not see. Keep the repairs off those port nets,
+# so that no repair puts a buffer between inverter and pin either
+set lane_ports 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![regexp {^tx[01]_(data\[|fwd_clk$)} $port]} {
         continue
     }
-    set buffer $port_buffer($port)
-    set outer [[$block findBTerm $port] getNet]
-    set inner [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    foreach iterm [$inner getITerms] {
-        $iterm disconnect
-        $iterm connect $outer
+    set outer [$bterm getNet]
+    if {[info exists port_buffer($port)]} {
+        set buffer $port_buffer($port)
+        set inner [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        foreach iterm [$inner getITerms] {
+            $iterm disconnect
+            $iterm connect $outer
+        }
+        odb::dbNet_destroy $inner
+        unset port_buffer($port)
     }
-    odb::dbNet_destroy $inner
-    unset port_buffer($port)
+    $outer setDoNotTouch 1
+    incr lane_ports
 }
+
+set buffered [array size port_buffer]
 
 # buffer the constant ports and the scan ports as well, which buffer_ports leaves out; the clock inputs keep the
 # tree's root buffer and the forwarded clocks their inverter
@@ -58,7 +66,7 @@ set by_hand 0
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || [info exists port_buffer($port)] ||
-        $port in $::env(CTS_ROOT_PORTS) || $port in $::env(CTS_FORWARD_PORTS)} {
+        $port in $::env(CTS_ROOT_PORTS) || [regexp {^tx[01]_(data\[|fwd_clk$)} $port]} {
         continue
     }
     set port_buffer($port) [insert_buffer -buffer_cell $port_cell -net [[$bterm getNet] getName] \
@@ -95,4 +103,4 @@ foreach port [array names port_buffer] {
     $port_buffer($port) setDoNotTouch 1
     [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
-puts "place: $buffered ports buffered by buffer_ports and $by_hand by hand, [llength $::env(CTS_FORWARD_PORTS)] forwarded clocks and [llength $::env(CTS_ROOT_PORTS)] clock inputs left to the tree stage"
+puts "place: $buffered ports buffered by buffer_ports and $by_hand by hand; $lane_ports tx lane and forwarded-clock ports left to their inverters and [llength $::env(CTS_ROOT_PORTS)] clock inputs to the tree stage"
