@@ -52,6 +52,12 @@ set_input_delay {*}$shift_edge -max $shift_budget $shift_inputs
 set_output_delay {*}$shift_edge -min 0 $shift_outputs
 set_output_delay {*}$shift_edge -max $shift_budget $shift_outputs
 
+# Functional clock pins, which reach only their root muxes while scan_mode selects scan_clk there; the budget keeps
+# every input of this mode constrained
+set blocked_clocks [get_ports {core_clk tx_clk rx0_clk rx1_clk ring_clk}]
+set_input_delay {*}$shift_edge -min 0 $blocked_clocks
+set_input_delay {*}$shift_edge -max $shift_budget $blocked_clocks
+
 # TX lanes against their forwarded clock at the pins
 set_output_delay -clock tx0_fwd_clk -min 0 [get_ports tx0_data*]
 set_output_delay -clock tx0_fwd_clk -max $shift_budget [get_ports tx0_data*]
@@ -96,3 +102,12 @@ set_false_path -hold -from [get_cells {link*.u_entry_fifo.mem*}] \
 # reset synchronizers' bypass reaches in scan mode.
 set_false_path -hold -from [get_cells {u_link.link_wr_rst_n* u_link.link_rd_rst_n*}] \
     -to [get_pins {link*.u_packer.*/D link*.u_unpacker.*/D}]
+
+# Drop hold into the memories' data, address and enable pins. The memories are in no chain and hold nothing that the
+# chains shift, and their read words reach only D pins of scan flops, which ignore them while the chains shift.
+set_false_path -hold -to [get_pins {*.u_macro/wdata_in* *.u_macro/wmask_in* *.u_macro/waddr_in* *.u_macro/wen_in
+    *.u_macro/raddr_in* *.u_macro/ren_in *.u_macro/wd_in* *.u_macro/addr_in* *.u_macro/ce_in *.u_macro/we_in}]
+
+# Drop hold from the fabric inputs into the D pins of the intake and return registers, scan flops that take SI while
+# the chains shift.
+set_false_path -hold -from [get_ports {rd_* wr_* ret_credit}] -to [get_pins {u_intake.*/D u_return.*/D}]
