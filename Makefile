@@ -18,6 +18,7 @@ PDN_DIR       := $(BUILD)/pdn
 PLACE_DIR     := $(BUILD)/place
 CTS_DIR       := $(BUILD)/cts
 ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
 FINAL_DIR     := $(BUILD)/final
 
 SYNTH_OUT     := $(SYNTH_DIR)/$(DESIGN).v
@@ -26,9 +27,10 @@ PDN_OUT       := $(PDN_DIR)/$(DESIGN).odb
 PLACE_OUT     := $(PLACE_DIR)/$(DESIGN).odb
 CTS_OUT       := $(CTS_DIR)/$(DESIGN).odb
 ROUTE_OUT     := $(ROUTE_DIR)/$(DESIGN).odb
+ECO_OUT       := $(ECO_DIR)/$(DESIGN).odb
 FINAL_OUT     := $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts route finish final checks test-checks clean ir ir-map FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish final checks test-checks clean ir ir-map FORCE
 all: place
 
 # A stage is redone only when the content of its inputs changes: each stage's stamp holds the sums of its
@@ -92,7 +94,7 @@ $(PLACE_OUT): $(PLACE_DIR)/inputs.md5
 place: $(PLACE_OUT)
 
 # clock trees, hold and setup repair
-CTS_INPUTS := $(PLACE_OUT) $(SDC_FUNC) flow/cts.tcl flow/report.tcl flow/hold.tcl flow/load.tcl tools/tools.mk \
+CTS_INPUTS := $(PLACE_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/shift_hold.tcl flow/report.tcl flow/hold.tcl flow/load.tcl tools/tools.mk \
     $(PNR_SETUP)
 $(CTS_DIR)/inputs.md5: FORCE | $(PLACE_OUT)
 	$(call stamp,$(CTS_INPUTS),$(CTS_VARIABLES))
@@ -100,6 +102,9 @@ $(CTS_DIR)/inputs.md5: FORCE | $(PLACE_OUT)
 $(CTS_OUT): $(CTS_DIR)/inputs.md5
 	STAGE_INPUT=$(PLACE_OUT) STAGE_DIR=$(CTS_DIR) \
 	    $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	STAGE_INPUT=$(CTS_OUT) STAGE_DIR=$(CTS_DIR) \
+	    $(PNR_RUN) flow/shift_hold.tcl > $(CTS_DIR)/shift_hold.log 2>&1 || { tail -20 $(CTS_DIR)/shift_hold.log; exit 1; }
+	@grep -E '^hold:' $(CTS_DIR)/shift_hold.log
 	@grep -E '^cts:' $(CTS_DIR)/cts.log
 	@cat $(CTS_DIR)/$(DESIGN).clocks.txt $(CTS_DIR)/$(DESIGN).timing.txt
 
@@ -121,19 +126,32 @@ $(ROUTE_OUT): $(ROUTE_DIR)/inputs.md5
 
 route: $(ROUTE_OUT)
 
+# shift-mode hold ECO on the routed database: delay cells before the SI pins that still miss
+ECO_INPUTS := $(ROUTE_OUT) $(SDC_SHIFT) flow/eco.tcl flow/hold.tcl flow/load.tcl tools/tools.mk
+$(ECO_DIR)/inputs.md5: FORCE | $(ROUTE_OUT)
+	$(call stamp,$(ECO_INPUTS),$(ECO_VARIABLES))
+
+$(ECO_OUT): $(ECO_DIR)/inputs.md5
+	STAGE_INPUT=$(ROUTE_OUT) STAGE_DIR=$(ECO_DIR) \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E '^hold:' $(ECO_DIR)/eco.log
+	@cat $(ECO_DIR)/$(DESIGN).eco.txt
+
+eco: $(ECO_OUT)
+
 # final DEF, netlist, GDS and pictures
-FINAL_INPUTS := $(ROUTE_OUT) flow/finish.tcl flow/gds_merge.py flow/layout_picture.py flow/load.tcl tools/tools.mk
+FINAL_INPUTS := $(ECO_OUT) flow/finish.tcl flow/gds_merge.py flow/layout_picture.py flow/load.tcl tools/tools.mk
 FINAL_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS ROUTE_FILL_CELLS FINAL_GDS_ALLOW_EMPTY FINAL_PIN_DATATYPE \
     FINAL_DRAWN_DATATYPE IMAGE_FILES
 FINAL_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACRO_MASTERS),$(KIT_DIR)/lef/$(macro).lef)
 FINAL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 IMAGE_FILES := doc/layout.png $(IMAGE_SMALL_WIDTH) $(FINAL_DIR)/$(DESIGN).png $(IMAGE_LARGE_WIDTH)
-$(FINAL_DIR)/inputs.md5: FORCE | $(ROUTE_OUT)
+$(FINAL_DIR)/inputs.md5: FORCE | $(ECO_OUT)
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_VARIABLES))
 
 $(FINAL_OUT): $(FINAL_DIR)/inputs.md5
-	STAGE_INPUT=$(ROUTE_OUT) STAGE_DIR=$(FINAL_DIR) \
+	STAGE_INPUT=$(ECO_OUT) STAGE_DIR=$(FINAL_DIR) \
 	    $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	$(LAYOUT_PYTHON) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    --lef $(FINAL_LEF) --gds $(FINAL_GDS) --allow-empty '$(FINAL_GDS_ALLOW_EMPTY)' \
@@ -161,7 +179,7 @@ test-checks:
 	$(PYTHON) scripts/test_checks.py --lef-dir $(KIT_DIR)/lef
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
 
 # static drop of each rail at the workload's power, on the placed design or on the grid alone (IR_STAGE=pdn)
 IR_DIR := $(BUILD)/ir

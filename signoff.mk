@@ -23,8 +23,8 @@ HANDOFF_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7 M8
 HANDOFF_PLACER  ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_TIMER   ?= sta -no_init -no_splash -exit
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_FILES    = $(ROUTE_OUT) $(FINAL_DIR)/$(DESIGN).def $(FINAL_OUT) $(FINAL_DIR)/$(DESIGN).v
-HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(ROUTE_OUT)
+HANDOFF_FILES    = $(ECO_OUT) $(FINAL_DIR)/$(DESIGN).def $(FINAL_OUT) $(FINAL_DIR)/$(DESIGN).v
+HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(ECO_OUT)
 HANDOFF_CHECKS  := $(HANDOFF_WORK)/readback.txt
 
 # run one session of the hand-off script with its log in the work folder
@@ -39,9 +39,9 @@ handoff: $(HANDOFF_LAYOUT)
 	@for file in $(HANDOFF_FILES); do test -f $$file || { echo "handoff: FAIL, missing $$file"; exit 2; }; done
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
 	@start=$$(date +%s); \
-	cp $(ROUTE_OUT) $(HANDOFF_DIR)/$(DESIGN).odb && cp $(FINAL_DIR)/$(DESIGN).def $(FINAL_OUT) $(FINAL_DIR)/$(DESIGN).v \
+	cp $(ECO_OUT) $(HANDOFF_DIR)/$(DESIGN).odb && cp $(FINAL_DIR)/$(DESIGN).def $(FINAL_OUT) $(FINAL_DIR)/$(DESIGN).v \
 	    $(HANDOFF_DIR)/ || exit 1; \
-	echo "handoff: routed database, DEF, GDS and netlist from $(ROUTE_OUT) and $(FINAL_DIR)"; \
+	echo "handoff: routed database, DEF, GDS and netlist from $(ECO_OUT) and $(FINAL_DIR)"; \
 	for mode in $(HANDOFF_MODES); do \
 	    $(call handoff_session,$$mode.constraints,HANDOFF_STEP=constraints HANDOFF_MODE=$$mode \
 	        HANDOFF_SDC_SOURCE=constraints/$(DESIGN)_$$mode.sdc); \

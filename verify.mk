@@ -17,10 +17,10 @@ export REPORT_DIR FLOW_DIR
 # Each check takes the last layout that the flow has written when the check starts, routed or else the tree or the
 # placement, so that it follows the flow's stages in the same make run; VERIFY_STAGE names one instead. Extraction
 # refuses a routed layout with shorts or opens, and EXTRACT_ALLOW_FAULTS=1 extracts it anyway under another name.
-LAYOUT_STAGE    = $(or $(VERIFY_STAGE),$(shell for stage in final route cts place; do \
+LAYOUT_STAGE    = $(or $(VERIFY_STAGE),$(shell for stage in final eco route cts place; do \
     if [ -f $(BUILD)/$$stage/$(DESIGN).odb ]; then echo $$stage; break; fi; done))
 LAYOUT_DB       = $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb
-LAYOUT_SPEF     = $(if $(filter final route,$(LAYOUT_STAGE)),$(REPORT_DIR)/$(DESIGN).$(LAYOUT_STAGE)$(if $(filter 1,$(EXTRACT_ALLOW_FAULTS)),.with_faults).spef)
+LAYOUT_SPEF     = $(if $(filter final eco route,$(LAYOUT_STAGE)),$(REPORT_DIR)/$(DESIGN).$(LAYOUT_STAGE)$(if $(filter 1,$(EXTRACT_ALLOW_FAULTS)),.with_faults).spef)
 export EXTRACT_ALLOW_FAULTS
 
 # The netlist checks take the final netlist where it is newer than the last database, without its physical cells

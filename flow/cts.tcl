@@ -120,6 +120,18 @@ foreach port $::env(CTS_FORWARD_PORTS) {
 puts "cts: [llength $forward] forwarded-clock inverters taken off the tx tree"
 set_dont_touch [lmap branch $branches {$branch getName}]
 
+# keep each domain's root mux whole: the builder would copy it, and in shift mode scan_clk then reaches the copies
+# over data buffers of its own, which skews one domain's registers by up to 270 ps
+set root_muxes {}
+foreach port $::env(CTS_ROOT_PORTS) {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A1"} {
+            lappend root_muxes [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch $root_muxes
+
 # build every tree with LVT buffers, skew bounded so that the builder does not trade it for slack. The macros'
 # clock gates stay on the trees: the builder hangs each gate above the registers by the gate's own delay, while
 # the leaf buffers nearest to a gate that a buffer alone feeds can lie 200 um away, since most registers beside
@@ -128,6 +140,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 report_cts -out_file $::env(STAGE_DIR)/$::env(DESIGN).cts.txt
 unset_dont_touch [lmap branch $branches {$branch getName}]
+unset_dont_touch $root_muxes
 
 # list the buffers of a tree that drive register clock pins, following the tree's buffers from its root net
 proc leaf_buffers {root} {

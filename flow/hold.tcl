@@ -132,3 +132,43 @@ proc pad_missed_ends {margin kept} {
     }
     puts "hold: $padded delay cells put by hand before ends that the repair left"
 }
+
+# repair hold at the scan inputs in the shift mode, where scan_clk reaches each domain's root mux over a wire of its
+# own, so that a chain hop or a scan_in path that meets hold on the functional trees can miss it. A delay cell goes
+# straight before the SI pin, which only the shift mode uses
+proc repair_shift_hold {margin {estimate 1}} {
+    set cell [lindex $::env(CTS_HOLD_CELLS) 0]
+    unset_dont_use $::env(CTS_HOLD_CELLS)
+    set padded 0
+    set ends 0
+    set held {}
+    foreach corner {slow fast} {
+        with_output_to_variable text [list report_checks -path_delay min -corner $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}] -format end]
+        foreach line [split $text "\n"] {
+            set end [get_pins -quiet [lindex $line 0]]
+            if {[llength $end] != 1 || [get_property $end lib_pin_name] ne "SI"} {
+                continue
+            }
+            if {[[sta::sta_to_db_inst [get_cells -of_objects $end]] isDoNotTouch]} {
+                lappend held [get_full_name $end]
+                continue
+            }
+            incr ends
+            for {set step 0} {$step < 16} {incr step} {
+                set slack [get_property $end slack_min]
+                if {$slack eq "" || $slack >= $margin} {
+                    break
+                }
+                insert_buffer -buffer_cell $cell -load_pins $end -buffer_name shift_hold_pad -net_name shift_hold_pad_net
+                if {$estimate} {
+                    estimate_parasitics -placement
+                }
+                incr padded
+            }
+        }
+    }
+    set_dont_use $::env(CTS_HOLD_CELLS)
+    puts "hold: $padded delay cells before $ends SI pins that missed hold in the shift mode"
+    puts "hold: [llength [lsort -unique $held]] SI pins of held registers left as they are: [lrange [lsort -unique $held] 0 9]"
+}
