@@ -40,15 +40,6 @@ global_placement -incremental -density $density
 source $::env(FLOW_DIR)/scan_enable.tcl
 detailed_placement
 
-# repair slew, load and fanout, then setup at both corners; hold waits for the clock tree
-estimate_parasitics -placement
-repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
-detailed_placement
-improve_placement
-
 # put each rx lane's capture registers beside their pins, and hold them there: the placer pulls some of them toward
 # the return-buffer macros and leaves others at the pins, which skews a lane by 40 ps
 set block   [ord::get_db_block]
@@ -85,6 +76,16 @@ foreach inst $lane_cells {
 }
 puts "place: [llength $lane_cells] rx capture registers held beside their pins"
 source $::env(FLOW_DIR)/lane_place.tcl
+
+# repair slew, load and fanout, then setup at both corners, once the lanes are held, so that no repair buffers a
+# lane register's output before the lane placement keeps the repairs off it; hold waits for the clock tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+improve_placement
 
 check_placement -verbose
 global_connect
