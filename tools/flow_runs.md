@@ -321,3 +321,15 @@ Legality. `signoff run signoff/ameland_d2d.toml --only routing -j 2` on flow run
 Route gate: `route gate: 2064 markers between a pin and the notch, 0 elsewhere` on flow run 19, PASS; on tests/cases/route_gate_stray it fails with `1 router markers away from the notch edges`.
 
 Unchecked: a detailed route with the pins 72 nm off the edge (only the checker was run), and the DRC deck on flow run 19's own GDS.
+
+## Runs 20 to 27: macro clock gates, new grid, port buffers, lanes and the shift ECO
+
+Run 20 (build_r4, commit 4a7e7f7) took the netlist with a clock gate before every macro port. gatesyn kept the 70 instantiated ICGs (`cells 85460`, `registers 19378`, `area 19970.907`), and laypnr upsized them to ICGx8DC and ICGx6p67DC with a TIELO each. The route after the repair on extracted wires left `[WARNING DRT-9910] 2686 violations are left after 4 rounds; this call does not close the route.`, of which `[WARNING DRT-9950] 2064 violations lie between ports or fixed metal and a notch of the die` and 622 signal markers on M6 beside module 1's macro pins. A further `detailed_route` call on the routed database gave `[INFO DRT-9946] The wiring that was given had fewer or lighter violations (622) and is put back.`
+
+Runs 21 to 24 (build_r5) merged the lane placement, the grid and the port buffers. Run 23 left five markers on M3 at the macros' corners (`Corner Spacing ... srcs: net:_020405_ inst:link\[1\].u_return_buffer.data\[0\].u_ram.u_macro`, `bbox = (117.1700, 125.0240) - (117.1800, 125.0400)`), in the 0.118 um slot between two paired macros; run 24, with the slots closed on M1 to M3, routed with the notch markers alone.
+
+Run 25 found the tree builder's copies of the root muxes, `[INFO CTS-0908] Made 27 copies of gates in the clock network.`, among them `clone_1_u_ring_clock_u_mux` to `clone_5_...` and six of `u_rx0_clock.u_mux`, whose scan_clk inputs hang on a data buffer (`net561 ( input561 Y ) ( clkgate_enable16262 A ) ( u_ring_clock.u_mux B1 ) ( clone_1_u_ring_clock_u_mux B1 ) ...`). With the muxes under set_dont_touch the builder made `16 copies`, none of a mux. The shift-mode pass at the tree stage with a 40 ps margin padded `36981 delay cells before 18461 SI pins` and was stopped; at 10 ps it put `14 delay cells before 9 SI pins`. Its first try stopped at `[ERROR RSZ-3017] insertBufferBeforeLoad: ... link\[0\].u_packer.tx_data\[236\]$_SDFF_PP1_ is under dont_touch`, so the pass leaves held registers alone. Setting the lane register's output net dont_touch before scan stitching stopped the placement with `[ERROR ODB-0373] Attempt to connect iterm to dont_touch net _001811_`.
+
+Run 26 added the ECO stage: `shift hold before the ECO: -123.78 ps`, `nets rerouted: 16`, `shift hold after the ECO: 9.14 ps`, router `2064` markers, all at the notch. Its tx lanes spread by up to 84.3 ps, because `rebuffer12878` (placement's setup repair) stood between `link[0].u_packer.tx_data[64]` and its output inverter before the lane placement, and the route stage's hold repair put `hold26882` (HB1xp67) on the register's own net.
+
+Run 27 (build_r6, commit 0e5d8c9) places and holds the lanes before the placement's repairs. Route `detailed route violations after the repair on extracted wires: 2064`, ECO `shift hold before the ECO: -156.56 ps`, `nets rerouted: 6`, `shift hold after the ECO: 6.42 ps`. Timing on extracted wires: core_clk +12.38 ps at SS, hold +7.70 ps at FF, tx forwarded clocks +77.4 and +74.5 ps. `lane: PASS, every lane inside its budget`, `clock: PASS` (core skew 45.0 ps at SS), design area 23,482 um2.
