@@ -189,3 +189,73 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,400
      - rx capture registers held at the pins; rx skew 6.2, 5 tx lanes outside; sign-off routing PASS; scan-sim PASS on the final netlist
+   * - 20
+     - 2026-12-24 04:01
+     - final (build_r4)
+     - +1.1 (extracted)
+     - 0
+     - +4.9 (core, FF)
+     - 0
+     - 2,686 (2,064 at notch pins)
+     - 23,532
+     - netlist with the macro clock gates (85,460 cells), box 217.62 um; 622 markers on M6 beside module 1's macro pins; core skew 59.4
+   * - 21
+     - 2026-12-24 05:50
+     - final (build_r5)
+     - +16.7 (extracted)
+     - 0
+     - +9.5 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - tx launch registers at their pins on one branch per module, toggles' first stages beside them
+   * - 23
+     - 2026-12-24 06:09
+     - final (build_r5)
+     - +23.0 (extracted)
+     - 0
+     - +8.5
+     - 0
+     - 2,069 (5 in macro slots)
+     -  
+     - with the port buffers, placed scan-enable tree and the new grid; 5 markers in the 0.1 um slots between macros
+   * - 24
+     - 2026-12-24 06:21
+     - final (build_r5)
+     - +13.2 (extracted)
+     - 0
+     - +6.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - slots between macros closed on M1 to M3; tx ports left to their inverters
+   * - 25
+     - 2026-12-24 06:38
+     - final (build_r5)
+     - +8.8 (extracted)
+     - 0
+     - +9.1 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - root muxes held, 14 shift-mode delay cells at SI pins; shift hold on the routed wires -29.5 ps into macros, -16 ps at SI pins
+   * - 26
+     - 2026-12-24 06:52
+     - final (build_r5)
+     - +8.8 (extracted)
+     - 0
+     - +9.1 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,522
+     - shift ECO: 6 delay cells, shift hold -123.8 to +9.1 ps; 9 tx lanes over the skew budget (84.3 ps), core skew 61.9
+   * - 27
+     - 2026-12-24 07:08
+     - final (build_r6)
+     - +12.4 (extracted)
+     - 0
+     - +7.7 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,482
+     - lanes held before the placement's repairs: every lane inside its budget (tx skew 13.7), core skew 45.0; shift ECO -156.6 to +6.4 ps; whole sign-off run full3

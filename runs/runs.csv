@@ -9,3 +9,7 @@ flow-19,86957e0,final,8.9,0,3.9,0,2064,23400,fence on the corner side; sign-off 
 ci-local,2906cb7,final,8.88,0,3.9,0,2064,,make ci end to end at 8 threads: function OPEN (mutants 25 of 30), route gate, early, checks and equivalence pass
 flow-r4,4a7e7f7,final,1.12,0,4.87,0,2686,23532,netlist with the macro clock gates; 6258 delay cells at the tree stage
 flow-h_flowe,1230335,final,11.64,0,2.70,0,2064,23662,port buffers and placed scan enable tree; sign-off electrical items pass; 3937 delay cells at the tree stage
+flow-20,4a7e7f7,final,1.12,0,4.87,0,2686,23532,macro clock gates; 622 markers on M6 beside module 1's macro pins
+pir20,4a7e7f7,power and ir,,,,,,,sign-off power 223.5 mW and drop 25.3% VDD 26.2% VSS on the old grid (was 402 mW and 46.8/48.4%)
+flow-26,f7c4757,final,8.8,0,9.1,0,2064,23522,shift ECO; 9 tx lanes over the skew budget
+flow-27,0e5d8c9,final,12.38,0,7.70,0,2064,23482,lanes held before the repairs; lane table and clock check pass; whole sign-off run full3
