@@ -4,7 +4,8 @@ Ameland-D2D design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings R1 to R12 come from the first review of the
-architecture, and S1 to S4 from a second review of the decisions added to it.
+architecture, S1 to S4 from a second review of the decisions added to it, and
+T1 to T3 from a review of the clock gates added before every macro port.
 Every fix is in the Ameland-D2D specification or the Ameland-D2D interface
 specification, and none of them eases a requirement. The runs are those of the
 specification's Verification plan, and a result names the first fault that a
@@ -184,3 +185,30 @@ failing run met.
        clock, so functional registers see only a synchronous assertion.
      - reset_lengths, reset_flits, crossings check
      - reset_flits and reset_lengths pass
+   * - T1
+     - The shift constraints drop hold into the memories' enable pins because
+       no memory is in a chain, but not into the enable pins of the memories'
+       clock gates, which sit on the same nets. The entry FIFO's crossing into
+       a write-combine read gate is then timed for hold in shift.
+     - minor
+     - The gates' enable pins join the memories' hold drop in shift, with the
+       same reason: a gate's output reaches only its macro.
+     - shift proof, sign-off slack
+     - open: run full3 judges the shift hold at these pins
+   * - T2
+     - The shift constraints said that every clock gate passes every edge
+       while scan_en is high. The memories' gates have their test enables tied
+       low and follow their functional enables in shift.
+     - minor
+     - The comment excludes the memories' gates.
+     - none
+     - open
+   * - T3
+     - The return buffer's budget covered the data path alone. The write enable
+       now ends at the write gate, whose clock comes 83 ps ahead of the
+       launching register's, and the read enable meets the read gate's setup
+       of about 93 ps instead of the macro's 50 ps.
+     - minor
+     - Both enable budgets are derived in the specification's Timing budgets.
+     - layout timing
+     - +93.4 ps at the worst write gate (flow run 27)

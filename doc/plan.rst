@@ -820,6 +820,16 @@ first and return reads second. The macros stay 64 deep at every value of
 ENTRIES. Every macro has a typical view only, so every figure that rests on a
 macro is an estimate.
 
+Each macro port is clocked through a clock gate in its wrapper, enabled by the
+port's own access enable (wen, ren or ce), because a macro spends its power on
+clock edges whether or not the port is used. A port is then clocked only in a
+cycle that accesses it, and the macro holds its read word between reads, so
+the ports see the same behaviour. The gates' test enables are tied low: no
+memory is in a scan chain, and the macros' contents are not part of a shift.
+On the workload the ports are enabled in 19% to 38% of their cycles, and the
+power check's total fell from 402 mW to 223.5 mW (sign-off runs full2 and
+pir20).
+
 Timing budgets
 ==============
 
@@ -903,6 +913,16 @@ the return register at edge n+3. Of 677.9 ps, 20 ps of uncertainty, 240 ps of
 macro clock to output (218 ps plus 10%) and 40 ps of setup leave 378 ps for the
 critical-half select, the module select and the wire to the return register at
 the west edge.
+
+The macro ports' enables now end at their clock gates, whose clock pins the
+tree reaches ahead of the registers. The write enable is launched on the
+rising rx edge and sampled by the write gate at the falling edge, so it has
+the same half cycle. Of 500 ps, 30 ps of uncertainty, 79 ps of clock to
+output, 91 ps of gate setup at SS and the 83 ps by which the gate's clock
+precedes the launching register's leave about 228 ps for the enable's logic
+and wire (flow run 27: +93.4 ps at the worst write gate). The core-side read
+enable meets the read gate's setup of about 93 ps in place of the macro's
+50 ps, within the same whole core cycle.
 
 Link pins
 ---------
