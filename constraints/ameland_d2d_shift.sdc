@@ -107,7 +107,3 @@ set_false_path -hold -from [get_cells {u_link.link_wr_rst_n* u_link.link_rd_rst_
 # chains shift, and their read words reach only D pins of scan flops, which ignore them while the chains shift.
 set_false_path -hold -to [get_pins {*.u_macro/wdata_in* *.u_macro/wmask_in* *.u_macro/waddr_in* *.u_macro/wen_in
     *.u_macro/raddr_in* *.u_macro/ren_in *.u_macro/wd_in* *.u_macro/addr_in* *.u_macro/ce_in *.u_macro/we_in}]
-
-# Drop hold from the fabric inputs into the D pins of the intake and return registers, scan flops that take SI while
-# the chains shift.
-set_false_path -hold -from [get_ports {rd_* wr_* ret_credit}] -to [get_pins {u_intake.*/D u_return.*/D}]
