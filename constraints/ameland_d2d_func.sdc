@@ -80,10 +80,6 @@ set_input_delay {*}$ring_edge -max 4000 $ring_inputs
 set_output_delay {*}$ring_edge -min 0 [get_ports ring_out]
 set_output_delay {*}$ring_edge -max 4000 [get_ports ring_out]
 
-# Scan inputs on core_clk, at 40% of its period
-set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_in*]
 
 # Scan outputs on the clock of the register that ends each chain, at 40% of its period
 # Each chain's last register drives its scan output directly, so the port is timed in that register's own domain. Outputs that no chain drives yet stay on core_clk.
@@ -102,6 +98,27 @@ dict for {clock ports} $scan_outputs {
     set edge [at_mean_arrival $clock]
     set_output_delay {*}$edge -min 0 $ports
     set_output_delay {*}$edge -max [expr {0.4 * [dict get $periods $clock]}] $ports
+}
+
+# Scan inputs on the clock of the register that starts each chain, at 40% of its period
+# Each scan input drives its chain's first register through its port buffer alone, so the port is timed in that
+# register's own domain, as the scan outputs are; a chain that starts in a link domain would otherwise be bounded as a
+# crossing from core_clk, which leaves no room for the delay that the shift mode's hold needs there. Inputs that no
+# chain reads yet stay on core_clk.
+set scan_inputs {}
+foreach port [get_ports scan_in*] {
+    set clock core_clk
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        foreach found [get_property [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter is_clock] clocks] {
+            set clock [get_name $found]
+        }
+    }
+    dict lappend scan_inputs $clock $port
+}
+dict for {clock ports} $scan_inputs {
+    set edge [at_mean_arrival $clock]
+    set_input_delay {*}$edge -min 0 $ports
+    set_input_delay {*}$edge -max [expr {0.4 * [dict get $periods $clock]}] $ports
 }
 
 # Reset pins
