@@ -133,9 +133,20 @@ proc pad_missed_ends {margin kept} {
     puts "hold: $padded delay cells put by hand before ends that the repair left"
 }
 
+# tell whether the worst hold path to a pin starts at an input port
+proc from_input {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$path eq ""} {
+        return 0
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    return [expr {[lsearch -exact [lmap port [all_inputs] {get_full_name $port}] $start] >= 0}]
+}
+
 # repair hold at the scan inputs in the shift mode, where scan_clk reaches each domain's root mux over a wire of its
 # own, so that a chain hop or a scan_in path that meets hold on the functional trees can miss it. A delay cell goes
-# straight before the SI pin, which only the shift mode uses
+# straight before the SI pin, which only the shift mode uses, or before the D pin of a path from an input port, whose
+# hold the port keeps in this mode
 proc repair_shift_hold {margin {estimate 1}} {
     set cell [lindex $::env(CTS_HOLD_CELLS) 0]
     unset_dont_use $::env(CTS_HOLD_CELLS)
@@ -147,7 +158,10 @@ proc repair_shift_hold {margin {estimate 1}} {
             -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}] -format end]
         foreach line [split $text "\n"] {
             set end [get_pins -quiet [lindex $line 0]]
-            if {[llength $end] != 1 || [get_property $end lib_pin_name] ne "SI"} {
+            if {[llength $end] != 1} {
+                continue
+            }
+            if {[get_property $end lib_pin_name] ne "SI" && ![from_input $end]} {
                 continue
             }
             if {[[sta::sta_to_db_inst [get_cells -of_objects $end]] isDoNotTouch]} {
@@ -169,6 +183,6 @@ proc repair_shift_hold {margin {estimate 1}} {
         }
     }
     set_dont_use $::env(CTS_HOLD_CELLS)
-    puts "hold: $padded delay cells before $ends SI pins that missed hold in the shift mode"
+    puts "hold: $padded delay cells before $ends SI pins and port paths that missed hold in the shift mode"
     puts "hold: [llength [lsort -unique $held]] SI pins of held registers left as they are: [lrange [lsort -unique $held] 0 9]"
 }

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # pad the scan inputs that miss hold on the shift clock, at both corners, with room for the routes to come, since a
-# delay cell before an SI pin costs the functional mode nothing
+# delay cell before an SI pin costs the functional mode nothing; paths from the fabric inputs are padded at their D pins
 repair_shift_hold $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
