@@ -23,7 +23,7 @@ ci-flow: final
 	$(PYTHON) scripts/check_route_gate.py --route $(ROUTE_DIR)/$(DESIGN).route.txt \
 	    --timing $(ROUTE_DIR)/$(DESIGN).timing.txt --pending signoff/pending
 	$(PYTHON) scripts/check_route_gate.py --route $(ROUTE_DIR)/$(DESIGN).route.txt \
-	    --timing $(ROUTE_DIR)/$(DESIGN).timing.txt --pending signoff/pending \
+	    --timing $(ECO_DIR)/$(DESIGN).timing.txt --pending signoff/pending \
 	    --drc $(ECO_DIR)/$(DESIGN).drc.rpt --def $(FINAL_DIR)/$(DESIGN).def
 
 # the route gate must fail on router violations that the pending list does not name

@@ -58,7 +58,7 @@ handoff: $(HANDOFF_LAYOUT)
 	    --obstruct $(HANDOFF_OBSTRUCT) --out $(HANDOFF_DIR)/$(DESIGN).lef || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
 	    reference=$(HANDOFF_WORK)/$$mode/$(DESIGN).timing.txt; \
-	    [ $$mode = func ] && reference=$(ROUTE_DIR)/$(DESIGN).timing.txt; \
+	    [ $$mode = func ] && reference=$(ECO_DIR)/$(DESIGN).timing.txt; \
 	    for corners in slow_fast slow fast; do \
 	        $(call handoff_session,$$mode.readback.$$corners,HANDOFF_STEP=timing HANDOFF_MODE=$$mode \
 	            HANDOFF_CORNERS="$${corners/_/ }" HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc); \
