@@ -35,10 +35,11 @@ all: place
 
 # A stage is redone only when the content of its inputs changes: each stage's stamp holds the sums of its
 # input files and of the settings' values, and is rewritten only when these differ. The previous checkpoint is
-# an order-only prerequisite, so that its date alone never starts a stage.
+# an order-only prerequisite, so that its date alone never starts a stage. The build folder's own path is left
+# out of the sums, so that the same build reached by another path is not redone.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ md5sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | md5sum; } > $@.new
+	@{ md5sum $(1) | sed 's|  $(BUILD)/|  build/|'; printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') | md5sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
