@@ -259,3 +259,13 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,482
      - lanes held before the placement's repairs: every lane inside its budget (tx skew 13.7), core skew 45.0; shift ECO -156.6 to +6.4 ps; whole sign-off run full3
+   * - 28
+     - 2026-12-24 10:51
+     - final (build_r8)
+     - +15.2 (extracted, after the ECO)
+     - 0
+     - +11.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,814
+     - scan inputs timed on their chains' clocks, shift hold padded at D pins fed by inputs, route hold margin 15 ps; shift ECO +1.2 to +9.4 ps; whole sign-off run full4

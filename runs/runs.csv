@@ -14,3 +14,5 @@ pir20,4a7e7f7,power and ir,,,,,,,sign-off power 223.5 mW and drop 25.3% VDD 26.2
 flow-26,f7c4757,final,8.8,0,9.1,0,2064,23522,shift ECO; 9 tx lanes over the skew budget
 flow-27,0e5d8c9,final,12.38,0,7.70,0,2064,23482,lanes held before the repairs; lane table and clock check pass; whole sign-off run full3
 full3,0e5d8c9,whole sign-off,-196.3,,-5.6,0,2064,,SIGNOFF FAIL: gatesim (seed1), slack (scan_in[15] setup, 2 hold), constrained port_hold; ir, sdc, clocks, mutants, drc pass
+flow-28,18f25c3,final,15.18,0,11.87,0,2064,23814,scan inputs on their chains' clocks; D-pin shift hold pads; route hold margin 15 ps
+full4,18f25c3,whole sign-off,22.5,,5.3,0,2064,,every check passed; FAIL only on six stale pending rows (removed); figures recorded in runs/signoff.csv
