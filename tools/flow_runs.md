@@ -333,3 +333,9 @@ Run 25 found the tree builder's copies of the root muxes, `[INFO CTS-0908] Made 
 Run 26 added the ECO stage: `shift hold before the ECO: -123.78 ps`, `nets rerouted: 16`, `shift hold after the ECO: 9.14 ps`, router `2064` markers, all at the notch. Its tx lanes spread by up to 84.3 ps, because `rebuffer12878` (placement's setup repair) stood between `link[0].u_packer.tx_data[64]` and its output inverter before the lane placement, and the route stage's hold repair put `hold26882` (HB1xp67) on the register's own net.
 
 Run 27 (build_r6, commit 0e5d8c9) places and holds the lanes before the placement's repairs. Route `detailed route violations after the repair on extracted wires: 2064`, ECO `shift hold before the ECO: -156.56 ps`, `nets rerouted: 6`, `shift hold after the ECO: 6.42 ps`. Timing on extracted wires: core_clk +12.38 ps at SS, hold +7.70 ps at FF, tx forwarded clocks +77.4 and +74.5 ps. `lane: PASS, every lane inside its budget`, `clock: PASS` (core skew 45.0 ps at SS), design area 23,482 um2.
+
+## Run 28: scan inputs on their chains' clocks, D-pin shift pads, route hold margin 15 ps
+
+Run 28 (build_r8, files of commit 18f25c3) reran every stage from synthesis, since the functional SDC is one of synthesis's inputs: gatesyn gave the same `cells 85460`, `registers 19378`, `area 19970.907`. The shift-mode pass after the tree put `8 delay cells before 4 SI pins and port paths that missed hold in the shift mode`. The route stage's hold repair at 15 ps reported `[INFO RSZ-0032] Inserted 2744 hold buffers.`, and the router ended at `[WARNING DRT-9950] 2064 violations lie between ports or fixed metal and a notch of the die`. The ECO: `shift hold before the ECO: 1.16 ps`, `nets rerouted: 11`, `shift hold after the ECO: 9.35 ps`, again with the 2,064 notch markers alone. laypnr's functional timing after the ECO, on extracted wires: core_clk +15.18 ps at SS, hold +11.87 ps at FF; design area 23,814 um2 (332 um2 over run 27, from the larger hold margin).
+
+A `make` call that named the build folder by its full path, after one that named it by the `build` link, restarted every stage from the floorplan, because the stamps held the input files' paths. The rebuilt stages gave the same timing tables to the hundredth of a picosecond.
