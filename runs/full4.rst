@@ -1,5 +1,5 @@
 Run full4: whole sign-off on flow run 28
-=======================================
+========================================
 
 ``signoff run --record`` on the layout of flow run 28, built from the files of
 commit ``18f25c3``. The run took 87 minutes at ``-j 4``. Every check passed,

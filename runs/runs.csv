@@ -16,3 +16,4 @@ flow-27,0e5d8c9,final,12.38,0,7.70,0,2064,23482,lanes held before the repairs; l
 full3,0e5d8c9,whole sign-off,-196.3,,-5.6,0,2064,,SIGNOFF FAIL: gatesim (seed1), slack (scan_in[15] setup, 2 hold), constrained port_hold; ir, sdc, clocks, mutants, drc pass
 flow-28,18f25c3,final,15.18,0,11.87,0,2064,23814,scan inputs on their chains' clocks; D-pin shift hold pads; route hold margin 15 ps
 full4,18f25c3,whole sign-off,22.5,,5.3,0,2064,,every check passed; FAIL only on six stale pending rows (removed); figures recorded in runs/signoff.csv
+full5,3a64fd4,make signoff (clean checkout),22.5,,5.3,0,2064,,SIGNOFF PASS: 28 passed; lock not applicable outside the project folder; own checks pass
