@@ -405,6 +405,16 @@ module ameland_d2d_tb;
     return text.substr(1, text.len() - 1);
   endfunction
 
+  // Start the far ends' request side at the third tx edge after the first fall of a tx pin reset.
+  // The synchronizer asserts its reset only then, and until then the lane registers run from their
+  // power-up state, which may send one INIT and then a header.
+  initial begin
+    wait ((tx_rst_n & core_rst_n) === 1'b0);
+    repeat (3) @(posedge tx_clk);
+    far0.listening = 1'b1;
+    far1.listening = 1'b1;
+  end
+
   // First bring-up from power-on. The pins fall just after time 0, so that every domain sees an edge of its reset.
   task automatic bring_up();
     #(0.01);

@@ -55,6 +55,7 @@ module d2d_far_end #(
   turnaround_t turnaround = TURN_RANDOM;
   int    flight_in_next = 0;
   int    flight_out_next = 0;
+  bit    listening = 1'b0;
 
   // flight on the wires, in link clocks each way
   int           flight_in = 0;
@@ -362,7 +363,7 @@ module d2d_far_end #(
   endfunction
 
   // request side on the forwarded clock
-  always @(posedge tx_fwd_clk) begin
+  always @(posedge tx_fwd_clk) if (listening) begin
     logic [255:0] flit;
     int prior_run;
     tx_wire.push_back(tx_data);
