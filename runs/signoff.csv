@@ -2,8 +2,8 @@ name,figure,value
 ameland_d2d,bench_after_resets_rx_gbyte_per_s,42.669
 ameland_d2d,bench_after_resets_tx_gbyte_per_s,42.667
 ameland_d2d,bench_fill_latency_cycles,8
-ameland_d2d,bench_random_rx_gbyte_per_s,40.839
-ameland_d2d,bench_random_tx_gbyte_per_s,42.667
+ameland_d2d,bench_random_rx_gbyte_per_s,42.58
+ameland_d2d,bench_random_tx_gbyte_per_s,42.525
 ameland_d2d,bench_rx_gbyte_per_s,42.669
 ameland_d2d,bench_tx_gbyte_per_s,42.667
 ameland_d2d,cell_area_um2,15492.4
