@@ -1896,6 +1896,46 @@ module ameland_d2d_tb;
                        reset_name(index == 0 ? TX : index == 1 ? RX0 : RX1)));
   endtask
 
+  // A far end that answers INIT past its limit and sends stale fill headers with write credits before its
+  // INIT_ACK run. The unpackers drop every flit until that run, so no fill event may be counted.
+  task automatic late_answer_cases();
+    logic [15:0] config_value;
+    logic [47:0] status;
+    logic [15:0] dropped_before;
+    int which;
+    ring_read(config_value, status);
+    dropped_before = status[31:16];
+    for (int trial = 0; trial < 4; trial++) begin
+      which = trial % 2 ? RX0 : TX;
+      far0.late_turnaround = 120.0 + 5.0 * trial;
+      far1.late_turnaround = far0.late_turnaround;
+      far0.stale_start = 36.0 + trial;
+      far1.stale_start = far0.stale_start;
+      far0.stale_gap = 5.0;
+      far1.stale_gap = 5.0;
+      far0.stale_fills = 0;
+      far1.stale_fills = 0;
+      probe_traffic("late answer");
+      pulse_reset(which, RESET_MIN);
+      wait_ready(3000.0, "late answer");
+      far0.late_turnaround = 0.0;
+      far1.late_turnaround = 0.0;
+      $display("ring: %s reset, far ends answered INIT after %0.1f and %0.1f ns, %0d and %0d stale fills up to %0.1f and %0.1f ns",
+               reset_name(which), far0.turnaround_ns, far1.turnaround_ns, far0.stale_fills, far1.stale_fills,
+               far0.stale_last, far1.stale_last);
+      if (far0.turnaround_ns < 110.0 || far1.turnaround_ns < 110.0 || far0.stale_last < 100.0 || far1.stale_last < 100.0)
+        fail("late answer: the far ends answered early or sent no stale fill late in the wait");
+      #(STATUS_BOUND);
+      ring_read(config_value, status);
+      if (status[31:16] !== dropped_before)
+        fail($sformatf("late answer: %0d fill events counted from stale fills sent before INIT_ACK",
+                       status[31:16] - dropped_before));
+      write_credit_check("late answer");
+    end
+    probe_traffic("after the late answers");
+    $display("ring: stale fills before a late INIT_ACK dropped");
+  endtask
+
   task automatic run_ring();
     logic [15:0] config_value;
     logic [47:0] status;
@@ -2064,6 +2104,7 @@ module ameland_d2d_tb;
     $display("ring: accesses in ring reset ignored");
 
     ring_discard_cases();
+    late_answer_cases();
     finish_run();
   endtask
 

@@ -57,6 +57,12 @@ module d2d_far_end #(
   int    flight_out_next = 0;
   bit    listening = 1'b0;
 
+  // A late far end, for fault injection, answers INIT this many ns after the third INIT at the pins, past its
+  // limit, and until then sends a stale fill header with a write credit every stale_gap ns from stale_start on.
+  real   late_turnaround = 0.0;
+  real   stale_start = 0.0;
+  real   stale_gap = 0.0;
+
   // flight on the wires, in link clocks each way
   int           flight_in = 0;
   int           flight_out = 0;
@@ -93,6 +99,9 @@ module d2d_far_end #(
   realtime init_end_time = 0.0;
   real     turnaround_ns = 0.0;
   int      acks_sent = 0;
+  real     stale_next = 0.0;
+  int      stale_fills = 0;
+  real     stale_last = 0.0;
   bit      seen_init = 1'b0;
   bit      header_was_fill = 1'b0;
   logic [29:0] header_addr = '0;
@@ -209,6 +218,7 @@ module d2d_far_end #(
   // time from the third INIT to the first INIT_ACK at the pins, random within the limit
   function automatic real pick_turnaround();
     int pick;
+    if (late_turnaround > 0.0) return late_turnaround;
     case (turnaround)
       TURN_FAST: return 0.0;
       TURN_SLOW: return TURNAROUND_LIMIT - 0.1;
@@ -250,6 +260,7 @@ module d2d_far_end #(
     third_init_time = $realtime;
     ack_deadline = $realtime - flight_in * LINK_PERIOD + pick_turnaround();
     acks_sent = 0;
+    stale_next = stale_start;
     seen_init = 1'b1;
     link_up = 1'b0;
   endfunction
@@ -439,6 +450,7 @@ module d2d_far_end #(
   function automatic logic [255:0] next_flit();
     logic credit;
     int chosen;
+    real at_pins;
 
     header_was_fill = 1'b0;
     if (!seen_init) return junk ? random_flit() : '0;
@@ -463,12 +475,30 @@ module d2d_far_end #(
     // arrives, delayed by the same turnaround.
     if (ack_needed) begin
       if (ack_waiting) begin
-        if ($realtime + rx_delay + (flight_out + 1) * LINK_PERIOD <= ack_deadline) return '0;
+        at_pins = $realtime + rx_delay + flight_out * LINK_PERIOD - (third_init_time - flight_in * LINK_PERIOD);
+        if ($realtime + rx_delay + (flight_out + 1) * LINK_PERIOD <= ack_deadline) begin
+          // send a stale fill, which the unpacker must drop
+          if (late_turnaround > 0.0 && stale_gap > 0.0 && at_pins >= stale_next) begin
+            stale_next = at_pins + stale_gap;
+            stale_fills++;
+            stale_last = at_pins;
+            current.index = 6'(random_word() % 60);
+            current.addr = '1;
+            current.data = random_flit() ^ {random_flit(), 256'b0};
+            current.bogus = 1'b1;
+            current_active = 1'b1;
+            current_beat = 1;
+            return {4'h2, current.index, 1'b1, 245'b0};
+          end
+          return '0;
+        end
         ack_waiting = 1'b0;
-        turnaround_ns = $realtime + rx_delay + flight_out * LINK_PERIOD - (third_init_time - flight_in * LINK_PERIOD);
-        if (turnaround_ns > turnaround_max) turnaround_max = turnaround_ns;
-        if (turnaround_ns > TURNAROUND_LIMIT)
-          fail($sformatf("%s: first INIT_ACK %0.2f ns after the third INIT", name(), turnaround_ns));
+        turnaround_ns = at_pins;
+        if (late_turnaround == 0.0) begin
+          if (turnaround_ns > turnaround_max) turnaround_max = turnaround_ns;
+          if (turnaround_ns > TURNAROUND_LIMIT)
+            fail($sformatf("%s: first INIT_ACK %0.2f ns after the third INIT", name(), turnaround_ns));
+        end
       end
       if (acks_sent < 3 || request_state == ST_INIT ||
           $realtime + rx_delay + (flight_out + flight_in) * LINK_PERIOD < init_end_time + turnaround_ns) begin
