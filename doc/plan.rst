@@ -1267,7 +1267,10 @@ reason.
      - Defaults and cleared STATUS after a ring reset, reserved bits, the
        counters after link resets and an injected fill, link_enable = 0 for
        1 us, ring updates and ring resets in each ring cycle around link-up,
-       and shifts and updates during a ring reset.
+       and shifts and updates during a ring reset. Four bring-ups with far
+       ends that answer INIT 120 to 135 ns late and send stale fill headers
+       with write credits until then, after which STATUS must count no fill
+       event.
 
 Every run also checks these rules throughout:
 
