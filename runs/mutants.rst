@@ -119,3 +119,66 @@ three random starts and from all ones on two netlists copied into the build
 folder: the synthesized netlist of the clock-gated RTL (``build_r4``) and the
 final layout of flow run 19, which predates the clock gates. No gate-level run
 was made on a final layout of the clock-gated RTL, which does not exist yet.
+
+Run mut4: a late far end for the unpacker's framing
+===================================================
+
+The RTL did not change after run full5, so the draw is the same. Run
+``so_mut1`` was ``signoff run --only mutants -j 4`` on commit ``f717d6e`` and
+confirmed it, with survivors 0, 2, 9, 100 and 101. Run mut4 (``so_final``) was
+``signoff run --only bench,gatesim,coverage,mutants -j 4`` on commit
+``54bb3d6``, with the netlists of flow run 28 in the build folder.
+
+Survivor 101 is the default arm of module 0's framing, which takes the unpacker
+from its reset position straight to a header position. A far end that keeps the
+far-end rules sends nothing but INIT_ACK once the unpacker leaves reset, so it
+stays hidden. The far-end model can now answer INIT past its limit and send
+stale fill headers with a write credit every 5 ns until it does. The ring run
+ends with four such bring-ups, after tx and rx0 resets, with the answer 120 to
+135 ns after the third INIT and the stale fills from 36 ns on. The unpackers
+must drop every flit until the INIT_ACK run, so STATUS fill_dropped must not
+move. The RTL counts none of them, and the mutant counts 10 in the first
+bring-up::
+
+    BENCH FAIL late answer: 10 fill events counted from stale fills sent before INIT_ACK
+
+The stale fills start after the unpackers are in reset. In a trial with stale
+fills from 2 ns after the third INIT, the RTL counted 2, because the unpackers
+were still framed then and a fill for an index that awaits none is counted by
+design.
+
+=========  ===============  ===============
+Draw       so_mut1          mut4
+=========  ===============  ===============
+all        27 of 30         27 of 30
+control    18 of 20         19 of 20
+=========  ===============  ===============
+
+In run mut4 bench passed its 17 items, coverage reached 100% of lines (738 of
+738) and 97.9% of branches (319 of 326), and gate simulation passed all nine
+runs on the synthesized and final netlists from three random starts and from
+all ones. The nine runs took 23.1 s of simulation together, against about 25 s
+in run so_mut1, with the ring run at 76 us instead of 70 us. Coverage was not
+measured on the earlier commit in this session.
+
+Four survivors remain, for the reasons in the table above:
+
+* 0 writes the waits of module 1's read entry 38 in every cycle in which 38 is
+  the free candidate. A free entry is never unsent, so its waits do not reach
+  the read pick, and the allocation writes them as before while the candidate
+  moves on at the same edge.
+* 2 lets module 0's write-combine free follow the release FIFO during a core
+  reset. The hazard table and the intake counters are in reset in that time,
+  and the FIFO's core end is held by the writer link reset from the second
+  reset edge until long after the core reset ends.
+* 9 releases module 1's fill-done toggles one rx edge early. The toggles start
+  from 0 either way and flip only through the unpacker's write enable, which
+  the rx link reset holds for more than 40 ns longer, even after a core reset
+  shorter than its minimum.
+* 100 drops snap_ack in ring reset while the request is still high, which
+  breaks the four-phase order inside the block. Link control has copied the
+  snapshot within about 3 ns of the acknowledge, and within the 80 ns minimum
+  of a ring reset both versions reach the same state, the acknowledge low and
+  the next request pending, before the ring takes a request again. Only a check
+  on snap_ack inside the block could see it, and sign-off does not let the
+  bench reach inside the design, whose names also differ in the netlists.
