@@ -127,7 +127,8 @@ The RTL did not change after run full5, so the draw is the same. Run
 ``so_mut1`` was ``signoff run --only mutants -j 4`` on commit ``f717d6e`` and
 confirmed it, with survivors 0, 2, 9, 100 and 101. Run mut4 (``so_final``) was
 ``signoff run --only bench,gatesim,coverage,mutants -j 4`` on commit
-``54bb3d6``, with the netlists of flow run 28 in the build folder.
+``54bb3d6``, with the synthesized and final netlists that were copied into
+the build folder for it.
 
 Survivor 101 is the default arm of module 0's framing, which takes the unpacker
 from its reset position straight to a header position. A far end that keeps the
@@ -137,8 +138,8 @@ stale fill headers with a write credit every 5 ns until it does. The ring run
 ends with four such bring-ups, after tx and rx0 resets, with the answer 120 to
 135 ns after the third INIT and the stale fills from 36 ns on. The unpackers
 must drop every flit until the INIT_ACK run, so STATUS fill_dropped must not
-move. The RTL counts none of them, and the mutant counts 10 in the first
-bring-up::
+move. The RTL counts none of them, and in run mut4 the mutant counted 10 in
+the first bring-up::
 
     BENCH FAIL late answer: 10 fill events counted from stale fills sent before INIT_ACK
 
