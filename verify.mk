@@ -29,10 +29,10 @@ NETLIST_STAGE   = $(if $(and $(if $(VERIFY_STAGE),,1),$(shell [ -f $(FINAL_NETLI
     && echo 1)),final,$(LAYOUT_STAGE))
 LAYOUT_NETLIST  = $(NETLIST_DIR)/$(NETLIST_STAGE).v
 
-.PHONY: clock-check lane-table hold-classes scan-sim shift-proof fourstate equivalence equivalence-synth test-verify verify
+.PHONY: clock-check lane-table hold-classes scan-sim shift-proof si-proof fourstate equivalence equivalence-synth test-verify verify
 
 # every check of this file, as make signoff runs them
-verify: clock-check lane-table scan-sim shift-proof fourstate equivalence
+verify: clock-check lane-table scan-sim shift-proof si-proof fourstate equivalence
 
 # find the last netlist: the final one without taps, fill and decap, or else the last database's, written where it is
 # older than its source
@@ -124,6 +124,21 @@ shift-proof:
 	    || { grep '^shift-proof:' $(SHIFT_PROOF_LOG); tail -3 $(SHIFT_PROOF_LOG); exit 1; }
 	@grep '^shift-proof:' $(SHIFT_PROOF_LOG)
 	@grep -q '^shift-proof: PASS' $(SHIFT_PROOF_LOG)
+
+# the functional mode's hold exceptions inside the design on the last netlist: each ends on, or reaches only, SI pins
+# of scan flops whose SE is held at 0
+SDC_FUNC         ?= constraints/ameland_d2d_func.sdc
+SI_PROOF_EXTRA   ?=
+SI_PROOF_NETLIST ?=
+SI_PROOF_LOG     ?= $(REPORT_DIR)/si_proof.log
+si-proof:
+	$(layout_netlist)
+	@mkdir -p $(dir $(SI_PROOF_LOG))
+	@PROOF_NETLIST=$(or $(SI_PROOF_NETLIST),$(LAYOUT_NETLIST)) PROOF_SDC=$(SDC_FUNC) PROOF_EXTRA_SDC=$(SI_PROOF_EXTRA) \
+	    $(VERIFY_PNR) scripts/si_proof.tcl > $(SI_PROOF_LOG) 2>&1 \
+	    || { grep '^si-proof:' $(SI_PROOF_LOG); tail -3 $(SI_PROOF_LOG); exit 1; }
+	@grep '^si-proof:' $(SI_PROOF_LOG)
+	@grep -q '^si-proof: PASS' $(SI_PROOF_LOG)
 
 # no control output unknown after the minimum reset lengths, on the RTL from unknown state
 FOURSTATE_DIR ?= $(BUILD)/fourstate

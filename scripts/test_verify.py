@@ -116,6 +116,16 @@ def main():
                        proof + [f"SDC_SHIFT={work / 'proof' / 'absent.sdc'}", f"SHIFT_PROOF_LOG={work / 'proof' / 'absent.log'}"],
                        2, "shift-proof: FAIL, missing"))
 
+    # functional scan input proof: a hold exception into D pins, and constraints that can't be read
+    si_proof = ["make", "--no-print-directory", "si-proof"]
+    results.append(run("scan input proof with a hold exception into D pins",
+                       si_proof + [f"SI_PROOF_EXTRA={CASES / 'si_proof_d_exception.sdc'}",
+                                   f"SI_PROOF_LOG={work / 'proof' / 'd_exception.log'}"], 2,
+                       "/D is no SI pin of a scan flop with SE at 0, so it takes data"))
+    results.append(run("scan input proof without its constraints",
+                       si_proof + [f"SDC_FUNC={work / 'proof' / 'absent.sdc'}", f"SI_PROOF_LOG={work / 'proof' / 'si_absent.log'}"],
+                       2, "si-proof: FAIL, missing"))
+
     # four-state reset: a write response register that holds its value through reset
     rtl = work / "fourstate_rtl"
     shutil.copytree(ROOT / "rtl", rtl / "rtl", ignore=shutil.ignore_patterns("macros"))
