@@ -17,3 +17,4 @@ full3,0e5d8c9,whole sign-off,-196.3,,-5.6,0,2064,,SIGNOFF FAIL: gatesim (seed1),
 flow-28,18f25c3,final,15.18,0,11.87,0,2064,23814,scan inputs on their chains' clocks; D-pin shift hold pads; route hold margin 15 ps
 full4,18f25c3,whole sign-off,22.5,,5.3,0,2064,,every check passed; FAIL only on six stale pending rows (removed); figures recorded in runs/signoff.csv
 full5,3a64fd4,make signoff (clean checkout),22.5,,5.3,0,2064,,SIGNOFF PASS: 28 passed; lock not applicable outside the project folder; own checks pass
+release1,f717d6e,whole sign-off --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars; lock passes in the working copy; first whole run on the bench of tbfix1
