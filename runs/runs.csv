@@ -18,3 +18,5 @@ flow-28,18f25c3,final,15.18,0,11.87,0,2064,23814,scan inputs on their chains' cl
 full4,18f25c3,whole sign-off,22.5,,5.3,0,2064,,every check passed; FAIL only on six stale pending rows (removed); figures recorded in runs/signoff.csv
 full5,3a64fd4,make signoff (clean checkout),22.5,,5.3,0,2064,,SIGNOFF PASS: 28 passed; lock not applicable outside the project folder; own checks pass
 release1,f717d6e,whole sign-off --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars; lock passes in the working copy; first whole run on the bench of tbfix1
+release2,70e0b7d,make signoff --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars on the bench of mut4; every own check passes, si-proof included
+mut4,54bb3d6,bench gatesim coverage mutants,,,,,,,late far end catches mutant 101: all 27 of 30, control 19 of 20; coverage 100% lines
