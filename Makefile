@@ -30,7 +30,8 @@ ROUTE_OUT     := $(ROUTE_DIR)/$(DESIGN).odb
 ECO_OUT       := $(ECO_DIR)/$(DESIGN).odb
 FINAL_OUT     := $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: all synth floorplan pdn place cts route eco finish final checks test-checks clean ir ir-map FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish final checks test-checks feed-points check-feed-points clean ir ir-map \
+    FORCE
 all: place
 
 # A stage is redone only when the content of its inputs changes: each stage's stamp holds the sums of its
@@ -171,13 +172,22 @@ finish: $(FINAL_OUT)
 
 final: $(FINAL_OUT)
 
-# the project's own checks on the placed design
+# the project's own checks on the placed design, and the feed points of the power grid
 checks: $(PLACE_OUT)
 	$(PYTHON) scripts/check_utilization.py --def $(PLACE_DIR)/$(DESIGN).def --lef-dir $(KIT_DIR)/lef
 	$(PYTHON) scripts/check_vt_share.py --def $(PLACE_DIR)/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN).def --lef-dir $(KIT_DIR)/lef \
 	    --bump-order $(PIN_BUMP_ORDER) --settings flow/settings.mk
 	$(PYTHON) scripts/check_scan.py --def $(PLACE_DIR)/$(DESIGN).def --lef-dir $(KIT_DIR)/lef --chains $(SCAN_CHAINS)
+	$(PYTHON) scripts/check_feed_points.py --committed $(FEED_POINTS) --written $(PDN_DIR)/$(DESIGN).feed_points.toml
+
+# feed points of sign-off's drop analysis, copied from the power-grid stage; the check fails where they differ
+FEED_POINTS := signoff/feed_points.toml
+feed-points: $(PDN_OUT)
+	cp $(PDN_DIR)/$(DESIGN).feed_points.toml $(FEED_POINTS)
+
+check-feed-points: $(PDN_OUT)
+	$(PYTHON) scripts/check_feed_points.py --committed $(FEED_POINTS) --written $(PDN_DIR)/$(DESIGN).feed_points.toml
 
 # each check must fail on its bad case
 test-checks:

@@ -1,7 +1,7 @@
 # Continuous integration targets
 
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_JOBS   ?= 4
 CI_DIR         := $(BUILD)/ci
 

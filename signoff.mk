@@ -1,6 +1,6 @@
 # Whole sign-off: every level from the committed files to GDS, the sign-off command and the project's own checks
 
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT := $(BUILD)/signoff/$(GRADE_NAME)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff

@@ -1,6 +1,12 @@
 # Ameland-D2D functional mode
 
-set core_period 677.9
+# Core clock period of the speed grade that CORE_GRADE names, the 1.475 GHz grade where it is unset
+set core_grade [expr {[info exists ::env(CORE_GRADE)] ? $::env(CORE_GRADE) : 1475}]
+switch -- $core_grade {
+    1475    { set core_period 677.9 }
+    1600    { set core_period 625.0 }
+    default { error "no core clock period for speed grade $core_grade" }
+}
 set link_period 1000
 set ring_period 10000
 

@@ -35,6 +35,18 @@ def main():
             failed += 1
             print(f"not ok: {script} on {case} gave exit {result.returncode}, without '{message}'")
             print(result.stdout[-2000:], result.stderr[-2000:])
+    command = [sys.executable, str(ROOT / "scripts" / "check_feed_points.py"), "--committed",
+               str(ROOT / "tests" / "cases" / "feed_points_moved.toml"), "--written", str(ROOT / "signoff" / "feed_points.toml")]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
+    message = "VDD has 477 committed and 477 written points, 1 missing and 1 extra"
+    if result.returncode == 1 and message in result.stdout:
+        passed += 1
+        print(f"ok: check_feed_points.py fails on feed_points_moved.toml: {message}")
+    else:
+        failed += 1
+        print(f"not ok: check_feed_points.py on feed_points_moved.toml gave exit {result.returncode}, without '{message}'")
+        print(result.stdout[-2000:], result.stderr[-2000:])
+
     print(f"{passed} passed, {failed} failed")
     return failed == 0
 
