@@ -15,6 +15,35 @@ proc require_file {path} {
     }
 }
 
+# core clock period of the speed grade
+set grade [expr {[info exists ::env(CORE_GRADE)] ? $::env(CORE_GRADE) : 1475}]
+switch -- $grade {
+    1475    { set core_period 677.9 }
+    1600    { set core_period 625.0 }
+    default { fail "no core clock period for speed grade $grade" }
+}
+
+# fill-latency window: the fill-done toggle settles 2,610 ps after E0 at SS, and in the worst phase a core edge falls
+# just after E0, so the toggle must reach its first synchronizer stage by the first core edge after it settles and the
+# first beat leaves three edges later. What is left of that edge, less the settling time, holds the rx-over-core
+# insertion difference and the toggle's route together. The 1.475 GHz grade splits its 100 ps into 50 ps of each,
+# and the 1.6 GHz grade judges the sum against its whole 515 ps.
+set toggle_settle 2610.0
+set fill_goal 9
+set sync_edge [expr {int(ceil($toggle_settle / $core_period)) + 1}]
+set fill_edges [expr {$sync_edge + 3}]
+set fill_budget [format %.1f [expr {($sync_edge - 1) * $core_period - $toggle_settle}]]
+if {$grade eq "1475"} {
+    set part_limits {rx_over_core_insertion 50 toggle_to_sync_route 50}
+    set sum_limit -
+    set window "50 ps insertion difference and 50 ps route"
+} else {
+    set part_limits {rx_over_core_insertion - toggle_to_sync_route -}
+    set sum_limit $fill_budget
+    set window "$sum_limit ps insertion difference plus route"
+}
+set grade_note "# grade: $grade, core_clk $core_period ps, toggle at its first stage by core edge $sync_edge, $window"
+
 # join the corners' rows into one table and judge them; this part runs in tclsh without CLOCK_CORNER, after one
 # session of the layout tool for each corner has written its rows
 set required_rows {
@@ -23,9 +52,13 @@ set required_rows {
     {rx1_clk clock_pin_slew_max} {ring_clk clock_pin_slew_max} {module0 rx_over_core_insertion}
     {module1 rx_over_core_insertion} {module0 toggle_to_sync_route} {module1 toggle_to_sync_route}
 }
+if {$sum_limit ne "-"} {
+    lappend required_rows {module0 insertion_plus_route} {module1 insertion_plus_route}
+}
 if {![info exists ::env(CLOCK_CORNER)]} {
     set rows {}
     set notes {}
+    set latencies {}
     set over 0
     foreach corner $corners {
         set path $report_dir/clock_check.$corner.txt
@@ -39,9 +72,13 @@ if {![info exists ::env(CLOCK_CORNER)]} {
         set count 0
         set found {}
         set sections {}
+        set parts [dict create]
         foreach line $lines {
             if {[regexp {^# (\w[^:]*):} $line -> section]} {
                 lappend sections $section
+                if {$section eq "grade" && (![regexp {^# grade: (\d+),} $line -> file_grade] || $file_grade ne $grade)} {
+                    fail "$path was written for another speed grade than $grade: $line"
+                }
                 if {$line ni $notes} {
                     lappend notes $line
                 }
@@ -54,6 +91,21 @@ if {![info exists ::env(CLOCK_CORNER)]} {
                 fail "unparsed line in $path: $line"
             }
             lassign $line row_corner tree measure sinks value limit result
+
+            # judge the fill window by this grade's rule, whatever limit the row carries
+            if {[dict exists $part_limits $measure]} {
+                set limit [dict get $part_limits $measure]
+                set result record
+                dict set parts $tree $measure $value
+            } elseif {$measure eq "insertion_plus_route"} {
+                set limit $sum_limit
+                set result record
+                if {![dict exists $parts $tree rx_over_core_insertion] || ![dict exists $parts $tree toggle_to_sync_route]
+                        || abs($value - [dict get $parts $tree rx_over_core_insertion]
+                            - [dict get $parts $tree toggle_to_sync_route]) > 0.15} {
+                    fail "the $tree insertion_plus_route row in $path is not the sum of the two rows above it"
+                }
+            }
             if {$limit ne "-"} {
                 set result [expr {$value > $limit ? "over" : "pass"}]
             }
@@ -69,10 +121,34 @@ if {![info exists ::env(CLOCK_CORNER)]} {
                 fail "no [join $required { }] row in $path"
             }
         }
-        foreach section {database parasitics} {
+        foreach section {grade database parasitics} {
             if {$section ni $sections} {
                 fail "no $section line in $path"
             }
+        }
+
+        # the worst-phase fill latency that this corner's window gives
+        set misses {}
+        foreach module {module0 module1} {
+            set difference [dict get $parts $module rx_over_core_insertion]
+            set route [dict get $parts $module toggle_to_sync_route]
+            if {$sum_limit eq "-"} {
+                if {$difference > [dict get $part_limits rx_over_core_insertion]
+                        || $route > [dict get $part_limits toggle_to_sync_route]} {
+                    lappend misses [format "%s insertion difference %.1f ps and route %.1f ps, limits %s and %s ps" \
+                        $module $difference $route {*}[dict values $part_limits]]
+                }
+            } elseif {$difference + $route > $sum_limit} {
+                lappend misses [format "%s insertion difference plus route %.1f ps over %s ps" $module \
+                    [expr {$difference + $route}] $sum_limit]
+            }
+        }
+        if {[llength $misses]} {
+            lappend latencies "clock: $corner worst-phase fill latency FAIL, [join $misses {, }]"
+        } elseif {$fill_edges < $fill_goal} {
+            lappend latencies "clock: $corner worst-phase fill latency $fill_edges core edges, the ${fill_goal}th spare"
+        } else {
+            lappend latencies "clock: $corner worst-phase fill latency $fill_edges core edges"
         }
     }
 
@@ -84,6 +160,9 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts $out [format "%-6s %-10s %-26s %6s %9s %9s %-6s" corner tree measure sinks value_ps limit_ps result]
     foreach row $rows {
         puts $out [format "%-6s %-10s %-26s %6s %9.1f %9s %-6s" {*}$row]
+    }
+    foreach latency $latencies {
+        puts $out $latency
     }
     close $out
     set file [open $table_file]
@@ -105,6 +184,13 @@ source [file dirname [info script]]/load_layout.tcl
 puts "clock: $corner corner, $stage database $database"
 set parasitics [load_layout $corner $database $stage [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]]
 puts "clock: parasitics $parasitics"
+
+# check that the constraints set this grade's core period
+set sdc_period [get_property [get_clocks core_clk] period]
+if {![string is double -strict $sdc_period] || abs($sdc_period - $core_period) > 0.05} {
+    fail "the constraints set core_clk to $sdc_period, not the $core_period ps of speed grade $grade"
+}
+puts "clock: speed grade $grade, core_clk $core_period ps"
 
 set block [ord::get_db_block]
 set clock_ports {core_clk tx_clk rx0_clk rx1_clk ring_clk}
@@ -353,8 +439,13 @@ foreach module {0 1} {
         lappend routes $route
         lappend wholes $whole
     }
-    row module$module rx_over_core_insertion 64 [tcl::mathfunc::max {*}$differences] 50
-    row module$module toggle_to_sync_route 64 [tcl::mathfunc::max {*}$routes] 50
+    set difference [tcl::mathfunc::max {*}$differences]
+    set route [tcl::mathfunc::max {*}$routes]
+    row module$module rx_over_core_insertion 64 $difference [dict get $part_limits rx_over_core_insertion]
+    row module$module toggle_to_sync_route 64 $route [dict get $part_limits toggle_to_sync_route]
+    if {$sum_limit ne "-"} {
+        row module$module insertion_plus_route 64 [expr {[format %.1f $difference] + [format %.1f $route]}] $sum_limit
+    }
     row module$module toggle_clock_to_sync_d 64 [tcl::mathfunc::max {*}$wholes] -
 }
 
@@ -444,6 +535,7 @@ row all macro_inputs_on_hold_cells $macro_inputs $held_inputs -
 # write this corner's rows for the table
 file mkdir $report_dir
 set out [open $report_dir/clock_check.$corner.txt w]
+puts $out $grade_note
 puts $out "# database: $stage, $database"
 puts $out "# parasitics: $corner, $parasitics"
 puts $out "# clock-path slew limit: $slew_source"
