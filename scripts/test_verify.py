@@ -15,9 +15,13 @@ CASES = ROOT / "tests" / "cases"
 ONLY = None
 
 
+def wanted(name):
+    return not ONLY or ONLY in name
+
+
 def run(name, command, expected_status, message, env=None, timeout=3600):
-    """Run a check on a bad input; it passes when the check fails with an expected status and the message."""
-    if ONLY and ONLY not in name:
+    """Run a check on an input; it passes when the check ends with an expected status and the message."""
+    if not wanted(name):
         return None
     print(f"test: {name}")
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout,
@@ -25,7 +29,8 @@ def run(name, command, expected_status, message, env=None, timeout=3600):
     output = result.stdout + result.stderr
     statuses = expected_status if isinstance(expected_status, tuple) else (expected_status,)
     if result.returncode in statuses and message in output:
-        print(f"ok: {name} fails with exit {result.returncode}: {message}")
+        outcome = "passes with exit" if result.returncode == 0 else "fails with exit"
+        print(f"ok: {name} {outcome} {result.returncode}: {message.strip()}")
         return True
     print(f"not ok: {name} gave exit {result.returncode}, without exit {statuses} and '{message}'")
     print(output[-3000:])
@@ -75,13 +80,40 @@ def main():
     results = []
 
     # clock table: a skew over its limit, though the row claims a pass, and a row without its limit
+    def clock_table(files, grade):
+        return {"REPORT_DIR": str(work / "clock"), "CLOCK_CORNER_FILES": " ".join(map(str, files)), "CORE_GRADE": grade}
+
     skew = [CASES / "clock_check_core_skew.slow.txt", CASES / "clock_check_core_skew.fast.txt"]
     results.append(run("clock table with the core skew over", ["tclsh", "scripts/clock_report.tcl"], 1,
-                       "1 figures over their limits",
-                       {"REPORT_DIR": str(work / "clock"), "CLOCK_CORNER_FILES": " ".join(map(str, skew))}))
+                       "1 figures over their limits", clock_table(skew, "1475")))
     short = [CASES / "clock_check_short_row.slow.txt", CASES / "clock_check_core_skew.fast.txt"]
     results.append(run("clock table with a short row", ["tclsh", "scripts/clock_report.tcl"], 2,
-                       "unparsed line", {"REPORT_DIR": str(work / "clock"), "CLOCK_CORNER_FILES": " ".join(map(str, short))}))
+                       "unparsed line", clock_table(short, "1475")))
+
+    # clock table of the 1.6 GHz grade: a fill window whose parts pass only as a sum, the same window with the
+    # insertion difference grown past 515 ps though the row claims a pass, the same numbers judged by the two 50 ps
+    # rows of the 1.475 GHz grade, a table of the other grade and a grade without a period
+    window = [CASES / "clock_check_fill_sum.slow.txt", CASES / "clock_check_fill_sum.fast.txt"]
+    results.append(run("clock table of the 1.6 GHz grade inside its fill window", ["tclsh", "scripts/clock_report.tcl"],
+                       0, "clock: slow worst-phase fill latency 9 core edges\n", clock_table(window, "1600")))
+    over = [CASES / "clock_check_fill_sum_over.slow.txt", CASES / "clock_check_fill_sum.fast.txt"]
+    results.append(run("clock table of the 1.6 GHz grade over its fill window", ["tclsh", "scripts/clock_report.tcl"],
+                       1, "slow worst-phase fill latency FAIL, module0 insertion difference plus route 519.5 ps over 515.0 ps",
+                       clock_table(over, "1600")))
+    regraded = [work / "clock" / path.name.replace("fill_sum", "fill_sum_1475") for path in window]
+    if wanted("clock table of the 1.6 GHz window at 1.475 GHz"):
+        (work / "clock").mkdir(exist_ok=True)
+        for path, copy in zip(window, regraded):
+            copy.write_text(path.read_text().replace(
+                "# grade: 1600, core_clk 625.0 ps, toggle at its first stage by core edge 6, 515.0 ps insertion difference plus route",
+                "# grade: 1475, core_clk 677.9 ps, toggle at its first stage by core edge 5, 50 ps insertion difference and 50 ps route"))
+    results.append(run("clock table of the 1.6 GHz window at 1.475 GHz", ["tclsh", "scripts/clock_report.tcl"], 1,
+                       "slow worst-phase fill latency FAIL, module0 insertion difference 102.6 ps and route 398.1 ps",
+                       clock_table(regraded, "1475")))
+    results.append(run("clock table of the other grade", ["tclsh", "scripts/clock_report.tcl"], 2,
+                       "was written for another speed grade than 1475", clock_table(window, "1475")))
+    results.append(run("clock table of a grade without a period", ["tclsh", "scripts/clock_report.tcl"], 2,
+                       "no core clock period for speed grade 1700", clock_table(window, "1700")))
 
     # lane table: one rx lane short of hold at the fast corner
     lanes = [CASES / "lane_table_rx_hold.slow.csv", CASES / "lane_table_rx_hold.fast.csv"]
@@ -92,8 +124,9 @@ def main():
 
     # scan shift: a netlist copy with the scan inputs of two flops of chain 3 swapped
     swapped = work / "scan_swapped.v"
-    subprocess.run([sys.executable, "scripts/scan_chains.py", args.netlist, "--swap", "3", "100", "103",
-                    "--output", str(swapped)], cwd=ROOT, check=True)
+    if wanted("scan shift with two links of chain 3 swapped"):
+        subprocess.run([sys.executable, "scripts/scan_chains.py", args.netlist, "--swap", "3", "100", "103",
+                        "--output", str(swapped)], cwd=ROOT, check=True)
     results.append(run("scan shift with two links of chain 3 swapped",
                        [sys.executable, "scripts/scan_sim.py", "--netlist", str(swapped), "--chains-report",
                         args.chains_report, "--liberty", *args.liberty, "--work", str(work / "scan"),
@@ -128,9 +161,10 @@ def main():
 
     # four-state reset: a write response register that holds its value through reset
     rtl = work / "fourstate_rtl"
-    shutil.copytree(ROOT / "rtl", rtl / "rtl", ignore=shutil.ignore_patterns("macros"))
-    subprocess.run(["patch", "-p1", "-d", str(rtl), "-i", str(CASES / "fourstate_unreset_write_response.patch")],
-                   check=True)
+    if wanted("four-state reset with an unreset write response"):
+        shutil.copytree(ROOT / "rtl", rtl / "rtl", ignore=shutil.ignore_patterns("macros"))
+        subprocess.run(["patch", "-p1", "-d", str(rtl), "-i", str(CASES / "fourstate_unreset_write_response.patch")],
+                       check=True)
     sources = " ".join(str(path) for path in sorted((rtl / "rtl").glob("*.v")))
     results.append(run("four-state reset with an unreset write response",
                        ["make", "--no-print-directory", "fourstate", f"FOURSTATE_RTL={sources}",
@@ -139,16 +173,18 @@ def main():
     # equivalence: the synthesized netlist with one AND turned into an OR; the checker may prove the difference
     # (exit 1) or find no relation between the registers (exit 2), and either fails the check
     mutated = work / "equivalence_and_as_or.v"
-    with open(mutated, "w") as output:
-        subprocess.run(["sed", "-f", str(CASES / "equivalence_and_as_or.sed"), args.synth_netlist], stdout=output, check=True)
-    changed = [line for line in mutated.read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
-    original = [line for line in Path(args.synth_netlist).read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
-    if len(changed) != len(original) + 1:
-        print("not ok: the mutation did not turn exactly one AND into an OR")
-        results.append(False)
-    else:
-        results.append(run("equivalence of a netlist with an AND turned into an OR",
-                           [args.equivalence, "test_and_as_or", str(mutated)], (1, 2), "equivalence: FAIL"))
+    if wanted("equivalence of a netlist with an AND turned into an OR"):
+        with open(mutated, "w") as output:
+            subprocess.run(["sed", "-f", str(CASES / "equivalence_and_as_or.sed"), args.synth_netlist], stdout=output,
+                           check=True)
+        changed = [line for line in mutated.read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
+        original = [line for line in Path(args.synth_netlist).read_text().splitlines() if " OR2x2_ASAP7_75t_" in line]
+        if len(changed) != len(original) + 1:
+            print("not ok: the mutation did not turn exactly one AND into an OR")
+            results.append(False)
+        else:
+            results.append(run("equivalence of a netlist with an AND turned into an OR",
+                               [args.equivalence, "test_and_as_or", str(mutated)], (1, 2), "equivalence: FAIL"))
 
     results = [result for result in results if result is not None]
     passed = sum(results)
