@@ -4,13 +4,22 @@ set dir $::env(HANDOFF_DIR)
 set design $::env(DESIGN)
 set work $dir/work/readback
 set kit $::env(KIT_DIR)
-set clocks {core_clk 677.9 tx_clk 1000 rx0_clk 1000 rx1_clk 1000 ring_clk 10000}
 file mkdir $work
 
 proc fail {message} {
     puts "views: FAIL, $message"
     exit 1
 }
+
+# clocks at the speed grade's core period
+set grade [expr {[info exists ::env(CORE_GRADE)] ? $::env(CORE_GRADE) : 1475}]
+switch -- $grade {
+    1475    { set core_period 677.9 }
+    1600    { set core_period 625.0 }
+    default { fail "no core clock period for speed grade $grade" }
+}
+set clocks [list core_clk $core_period tx_clk 1000 rx0_clk 1000 rx1_clk 1000 ring_clk 10000]
+puts "views: speed grade $grade, core_clk $core_period ps"
 
 # read the abstract into the placer with the kit's technology
 if {[info commands read_lef] ne ""} {
