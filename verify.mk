@@ -67,17 +67,20 @@ define layout_parasitics
 	fi
 endef
 
-# clock trees: insertion, skew, slew and the rx-to-core difference, one corner per session
+# clock trees: insertion, skew, slew, and the fill window of the speed grade, one corner per session; the tables and
+# logs go to CLOCK_REPORT_DIR, so that a test can keep them apart from the layout's
+CLOCK_REPORT_DIR ?= $(REPORT_DIR)
 clock-check:
 	$(layout_parasitics)
+	@mkdir -p $(CLOCK_REPORT_DIR)
 	@for corner in slow fast; do \
 	    echo "clock-check: $$corner corner"; \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(LAYOUT_DB) CLOCK_STAGE=$(LAYOUT_STAGE) CLOCK_SPEF=$(LAYOUT_SPEF) \
-	        $(VERIFY_PNR) scripts/clock_report.tcl > $(REPORT_DIR)/clock_check.$$corner.log 2>&1 \
-	        || { tail -20 $(REPORT_DIR)/clock_check.$$corner.log; exit 1; }; \
-	    grep '^clock:' $(REPORT_DIR)/clock_check.$$corner.log; \
+	    REPORT_DIR=$(CLOCK_REPORT_DIR) CLOCK_CORNER=$$corner CLOCK_DB=$(LAYOUT_DB) CLOCK_STAGE=$(LAYOUT_STAGE) \
+	        CLOCK_SPEF=$(LAYOUT_SPEF) $(VERIFY_PNR) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_check.$$corner.log 2>&1 \
+	        || { tail -20 $(CLOCK_REPORT_DIR)/clock_check.$$corner.log; exit 1; }; \
+	    grep '^clock:' $(CLOCK_REPORT_DIR)/clock_check.$$corner.log; \
 	done
-	tclsh scripts/clock_report.tcl
+	REPORT_DIR=$(CLOCK_REPORT_DIR) tclsh scripts/clock_report.tcl
 
 # lane margins and skew at both corners; the table is written even where a lane is outside its budget, and names the
 # flow run and commit of the layout given as LAYOUT_RUN and LAYOUT_COMMIT. Only a named run replaces the committed

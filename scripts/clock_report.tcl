@@ -15,11 +15,12 @@ proc require_file {path} {
     }
 }
 
-# core clock period of the speed grade
+# core clock period of the speed grade, named apart from the constraints' core_period, which reading them sets in
+# this same global scope
 set grade [expr {[info exists ::env(CORE_GRADE)] ? $::env(CORE_GRADE) : 1475}]
 switch -- $grade {
-    1475    { set core_period 677.9 }
-    1600    { set core_period 625.0 }
+    1475    { set grade_period 677.9 }
+    1600    { set grade_period 625.0 }
     default { fail "no core clock period for speed grade $grade" }
 }
 
@@ -30,9 +31,9 @@ switch -- $grade {
 # and the 1.6 GHz grade judges the sum against its whole 515 ps.
 set toggle_settle 2610.0
 set fill_goal 9
-set sync_edge [expr {int(ceil($toggle_settle / $core_period)) + 1}]
+set sync_edge [expr {int(ceil($toggle_settle / $grade_period)) + 1}]
 set fill_edges [expr {$sync_edge + 3}]
-set fill_budget [format %.1f [expr {($sync_edge - 1) * $core_period - $toggle_settle}]]
+set fill_budget [format %.1f [expr {($sync_edge - 1) * $grade_period - $toggle_settle}]]
 if {$grade eq "1475"} {
     set part_limits {rx_over_core_insertion 50 toggle_to_sync_route 50}
     set sum_limit -
@@ -42,7 +43,7 @@ if {$grade eq "1475"} {
     set sum_limit $fill_budget
     set window "$sum_limit ps insertion difference plus route"
 }
-set grade_note "# grade: $grade, core_clk $core_period ps, toggle at its first stage by core edge $sync_edge, $window"
+set grade_note "# grade: $grade, core_clk $grade_period ps, toggle at its first stage by core edge $sync_edge, $window"
 
 # join the corners' rows into one table and judge them; this part runs in tclsh without CLOCK_CORNER, after one
 # session of the layout tool for each corner has written its rows
@@ -187,10 +188,10 @@ puts "clock: parasitics $parasitics"
 
 # check that the constraints set this grade's core period
 set sdc_period [get_property [get_clocks core_clk] period]
-if {![string is double -strict $sdc_period] || abs($sdc_period - $core_period) > 0.05} {
-    fail "the constraints set core_clk to $sdc_period, not the $core_period ps of speed grade $grade"
+if {![string is double -strict $sdc_period] || abs($sdc_period - $grade_period) > 0.05} {
+    fail "the constraints set core_clk to $sdc_period, not the $grade_period ps of speed grade $grade"
 }
-puts "clock: speed grade $grade, core_clk $core_period ps"
+puts "clock: speed grade $grade, core_clk $grade_period ps"
 
 set block [ord::get_db_block]
 set clock_ports {core_clk tx_clk rx0_clk rx1_clk ring_clk}

@@ -115,6 +115,11 @@ def main():
     results.append(run("clock table of a grade without a period", ["tclsh", "scripts/clock_report.tcl"], 2,
                        "no core clock period for speed grade 1700", clock_table(window, "1700")))
 
+    # clock check of the last layout against constraints of the other grade than the one asked for
+    results.append(run("clock check with the other grade's constraints",
+                       ["make", "--no-print-directory", "clock-check", f"SDC_FUNC={CASES / 'clock_check_other_grade.sdc'}",
+                        f"CLOCK_REPORT_DIR={work / 'clock_period'}"], 2, "clock: FAIL, the constraints set core_clk to"))
+
     # lane table: one rx lane short of hold at the fast corner
     lanes = [CASES / "lane_table_rx_hold.slow.csv", CASES / "lane_table_rx_hold.fast.csv"]
     results.append(run("lane table with an rx lane short of hold", ["tclsh", "scripts/lane_table.tcl"], 1,
