@@ -5,7 +5,7 @@ NETLIST_DIR    := $(BUILD)/netlist
 SIM_HOOK       := tools/simulate.sh
 VERIFY_THREADS := 4
 VERIFY_PNR      = $(call PNR_RUN_THREADS,$(VERIFY_THREADS))
-LANE_DOCUMENT   = $(if $(LAYOUT_RUN),doc/lane_table.rst,$(REPORT_DIR)/lane_table.rst)
+LANE_DOCUMENT   = $(if $(LAYOUT_RUN),doc/lane_table$(if $(filter-out 1475,$(GRADE)),_$(GRADE)).rst,$(REPORT_DIR)/lane_table.rst)
 LAYOUT_RUN     ?=
 LAYOUT_COMMIT  ?=
 SCAN_REPORT    := $(BUILD)/place/$(DESIGN).scan_chains.txt
@@ -84,7 +84,8 @@ clock-check:
 
 # lane margins and skew at both corners; the table is written even where a lane is outside its budget, and names the
 # flow run and commit of the layout given as LAYOUT_RUN and LAYOUT_COMMIT. Only a named run replaces the committed
-# table in doc/; otherwise it goes to the reports folder.
+# table of its speed grade in doc/ (lane_table.rst, or lane_table_1600.rst at 1.6 GHz); otherwise it goes to the
+# reports folder.
 lane-table:
 	$(layout_parasitics)
 	@for corner in slow fast; do \

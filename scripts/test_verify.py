@@ -126,6 +126,10 @@ def main():
                        "module 1 rx lane 7 outside its budget: hold FF",
                        {"REPORT_DIR": str(work / "lanes"), "LANE_CORNER_FILES": " ".join(map(str, lanes)),
                         "LANE_DOCUMENT": str(work / "lanes" / "lane_table.rst")}))
+    results.append(run("lane table of a grade without a title", ["tclsh", "scripts/lane_table.tcl"], 2,
+                       "no lane table for speed grade 1700",
+                       {"REPORT_DIR": str(work / "lanes"), "LANE_CORNER_FILES": " ".join(map(str, lanes)),
+                        "LANE_DOCUMENT": str(work / "lanes" / "lane_table.rst"), "CORE_GRADE": "1700"}))
 
     # scan shift: a netlist copy with the scan inputs of two flops of chain 3 swapped
     swapped = work / "scan_swapped.v"
