@@ -85,7 +85,7 @@ handoff: $(HANDOFF_LAYOUT)
 	[ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
 	echo "handoff: PASS, views built in $(HANDOFF_DIR) and read back in $$(( $$(date +%s) - start )) s"
 
-# the bump order, abstract, hand-off SDC and read-back timing checks must fail on their bad cases
+# the bump order, abstract, hand-off SDC, read-back timing and view read-back checks must fail on their bad cases
 test-handoff:
 	$(PYTHON) scripts/test_handoff.py --kit-dir $(KIT_DIR)
 

@@ -2,6 +2,7 @@
 """Each hand-off check must fail on its bad case"""
 
 import argparse
+import os
 import subprocess
 import sys
 import tempfile
@@ -34,7 +35,10 @@ RUNS = [
     ("read-back timing 2 ps off", 1, "slow max core_clk reads 6.88 ps",
      ["compare_timing.py", "--reference", f"{CASES}/handoff_timing.route.txt",
       "--readback", f"{CASES}/handoff_timing_core_off.txt"]),
+    ("view read-back at a grade without a period", 1, "views: FAIL, no core clock period for speed grade 1700",
+     ["read_views.tcl"], {"CORE_GRADE": "1700", "HANDOFF_DIR": str(SCRATCH), "DESIGN": "ameland_d2d"}),
 ]
+TIMER = ["sta", "-no_init", "-no_splash", "-exit"]
 
 
 def notch_gds(path):
@@ -55,11 +59,13 @@ def main():
     args = parser.parse_args()
     notch_gds(f"{SCRATCH}.gds")
     passed = failed = 0
-    for name, status, message, command in RUNS:
+    for name, status, message, command, *env in RUNS:
         script, *options = command
         options = [option.replace("{kit}", args.kit_dir) for option in options]
-        result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *options], cwd=ROOT,
-                                capture_output=True, text=True, timeout=300)
+        runner = TIMER if script.endswith(".tcl") else [sys.executable]
+        result = subprocess.run([*runner, str(ROOT / "scripts" / script), *options], cwd=ROOT,
+                                capture_output=True, text=True, timeout=300,
+                                env={**os.environ, "KIT_DIR": args.kit_dir, **(env[0] if env else {})})
         if result.returncode == status and message in result.stdout:
             passed += 1
             print(f"ok: {name}: exit {status}{', ' + message if message else ''}")
