@@ -15,7 +15,8 @@ signoff: final
 
 # hand-off views: the routed database, DEF, GDS and netlist, the abstract, timing models and parasitics at each corner
 # in a session of its own, and the constraints of both modes with their port budgets resolved; then each view is read
-# back. HANDOFF_LAYOUT= takes the layout that build/ holds without rerunning the flow.
+# back. They go to the speed grade's build folder (build/handoff or build/1600/handoff), and HANDOFF_LAYOUT= takes the
+# layout that this folder holds without rerunning the flow.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_LAYOUT  ?= final
