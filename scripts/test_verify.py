@@ -104,9 +104,9 @@ def main():
     if wanted("clock table of the 1.6 GHz window at 1.475 GHz"):
         (work / "clock").mkdir(exist_ok=True)
         for path, copy in zip(window, regraded):
-            copy.write_text(path.read_text().replace(
-                "# grade: 1600, core_clk 625.0 ps, toggle at its first stage by core edge 6, 515.0 ps insertion difference plus route",
-                "# grade: 1475, core_clk 677.9 ps, toggle at its first stage by core edge 5, 50 ps insertion difference and 50 ps route"))
+            text = path.read_text()
+            copy.write_text("# grade: 1475, core_clk 677.9 ps, toggle at its first stage by core edge 5, 50 ps insertion"
+                            " difference and 50 ps route" + text[text.index("\n"):])
     results.append(run("clock table of the 1.6 GHz window at 1.475 GHz", ["tclsh", "scripts/clock_report.tcl"], 1,
                        "slow worst-phase fill latency FAIL, module0 insertion difference 102.6 ps and route 398.1 ps",
                        clock_table(regraded, "1475")))
