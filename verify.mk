@@ -29,7 +29,7 @@ NETLIST_STAGE   = $(if $(and $(if $(VERIFY_STAGE),,1),$(shell [ -f $(FINAL_NETLI
     && echo 1)),final,$(LAYOUT_STAGE))
 LAYOUT_NETLIST  = $(NETLIST_DIR)/$(NETLIST_STAGE).v
 
-.PHONY: clock-check lane-table hold-classes scan-sim shift-proof si-proof fourstate equivalence equivalence-synth test-verify verify
+.PHONY: clock-check lane-table hold-classes path-classes scan-sim shift-proof si-proof fourstate equivalence equivalence-synth test-verify verify
 
 # every check of this file, as make signoff runs them
 verify: clock-check lane-table scan-sim shift-proof si-proof fourstate equivalence
@@ -106,6 +106,18 @@ hold-classes:
 	HOLD_DB=$(HOLD_DB) HOLD_OUTPUT=$(HOLD_TABLE) $(VERIFY_PNR) scripts/hold_classes.tcl \
 	    > $(HOLD_TABLE:.txt=.log) 2>&1 || { tail -20 $(HOLD_TABLE:.txt=.log); exit 1; }
 	@cat $(HOLD_TABLE)
+
+# failing and nearly failing core_clk ends of the last layout at SS by class, with the hold repair's delay on the
+# worst paths of each class
+CLASS_SLACK ?= 0
+CLASS_TABLE ?= $(REPORT_DIR)/path_classes.$(LAYOUT_STAGE).$(CLASS_SLACK).txt
+path-classes:
+	$(layout_parasitics)
+	CLASS_DB=$(LAYOUT_DB) CLASS_STAGE=$(LAYOUT_STAGE) CLASS_SPEF=$(LAYOUT_SPEF) CLASS_SLACK=$(CLASS_SLACK) \
+	    CLASS_OUTPUT=$(CLASS_TABLE) CLASS_DETAIL=$(CLASS_TABLE:.txt=.paths.txt) $(VERIFY_PNR) scripts/path_classes.tcl \
+	    > $(CLASS_TABLE:.txt=.log) 2>&1 || { tail -20 $(CLASS_TABLE:.txt=.log); exit 1; }
+	@grep '^classes:' $(CLASS_TABLE:.txt=.log)
+	@cat $(CLASS_TABLE) $(CLASS_TABLE:.txt=.paths.txt)
 
 # shift a pattern through every chain of the last netlist
 scan-sim:
