@@ -5,11 +5,22 @@ SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_JOBS   ?= 4
 CI_DIR         := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early ci-flow test-route-gate
+.PHONY: ci ci-function ci-function-1475 ci-function-1600 ci-layout-1600 ci-early ci-flow test-route-gate
 
-# run every check that CI holds a landing to
-ci: ci-function ci-flow ci-early checks test-checks test-route-gate equivalence handoff test-handoff
+# run every check that CI holds a landing to: the function group of both speed grades beside the 1.6 GHz grade's
+# layout with its gates, then the checks' own bad cases. Each part is a make of its own at one job, so that the
+# layout's checks start only once its flow has ended
+CI_JOBS ?= 3
+ci:
+	$(MAKE) -j 3 ci-function-1475 ci-function-1600 ci-layout-1600
+	$(MAKE) -j 1 test-checks test-route-gate test-handoff
 	@echo "ci: all steps passed"
+
+ci-function-1475 ci-function-1600: ci-function-%:
+	$(MAKE) -j 1 GRADE=$* SIGNOFF_JOBS=$(CI_JOBS) ci-function
+
+ci-layout-1600: ci-layout-%:
+	$(MAKE) -j 1 GRADE=$* ci-flow ci-early checks equivalence handoff
 
 # lock, testbench, coverage and mutants; an open item passes only when signoff/pending lists it
 ci-function:
