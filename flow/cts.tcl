@@ -223,6 +223,7 @@ repair_design
 repair_hold $::env(CTS_HOLD_MARGIN) -allow_setup_violations
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_hold $::env(CTS_HOLD_MARGIN)
+move_hold_off_setup $::env(CTS_HOLD_SETUP_MARGIN) $::env(CTS_HOLD_MARGIN) -placement
 detailed_placement
 check_placement -verbose
 global_connect

@@ -186,3 +186,98 @@ proc repair_shift_hold {margin {estimate 1}} {
     puts "hold: $padded delay cells before $ends SI pins and port paths that missed hold in the shift mode"
     puts "hold: [llength [lsort -unique $held]] SI pins of held registers left as they are: [lrange [lsort -unique $held] 0 9]"
 }
+
+# tell whether an instance is one of the hold repair's cells: a delay cell, or a buffer that the repair named
+proc is_hold_cell {inst} {
+    return [expr {[[$inst getMaster] getName] in $::env(CTS_HOLD_CELLS) || [regexp {^hold} [$inst getName]]}]
+}
+
+# take the hold cells off the worst setup paths that come within the margin of their limit, since a hold cell on a
+# branch that a setup-critical path shares costs that path about twice its fast delay at SS. Each end that then
+# misses hold gets, on the branch of its hold path with the most setup slack, the slowest of the trim cells behind
+# which setup still meets the margin, until hold meets its margin or no trim cell fits; such an end is left with
+# the hold slack that it has
+proc move_hold_off_setup {setup_margin hold_margin estimate} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL" && ![$inst isDoNotTouch] && [is_hold_cell $inst]} {
+                dict set names [$inst getName] 1
+            }
+        }
+    }
+    set names [dict keys $names]
+    puts "hold: [llength $names] hold cells on setup paths within $setup_margin ps of their limit taken off"
+    if {[llength $names] == 0} {
+        return
+    }
+    remove_buffers {*}$names
+    estimate_parasitics $estimate
+
+    unset_dont_use $::env(CTS_HOLD_CELLS)
+    set padded 0
+    set short {}
+    with_output_to_variable text [list report_checks -path_delay min -corner fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.001}] -format end]
+    foreach end [get_pins -quiet [lmap line [split $text "\n"] {lindex $line 0}]] {
+        for {set step 0} {$step < 16} {incr step} {
+            set slack [get_property $end slack_min]
+            if {$slack eq "" || $slack >= $hold_margin} {
+                break
+            }
+            with_output_to_variable path [list report_checks -path_delay min -corner fast -to $end \
+                -fields input_pin -format full -digits 3]
+            set candidates {}
+            foreach line [split $path "\n"] {
+                if {[llength $line] >= 4 && [lindex $line 2] in {^ v}} {
+                    set pin [get_pins -quiet [lindex $line 3]]
+                    if {[llength $pin] == 1 && [get_property $pin direction] eq "input" &&
+                        ![get_property $pin is_clock] &&
+                        ![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
+                        set setup [get_property $pin slack_max]
+                        if {$setup ne "" && $setup >= $setup_margin} {
+                            lappend candidates [list $setup $pin]
+                        }
+                    }
+                }
+            }
+            set placed 0
+            foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
+                set target [lindex $candidate 1]
+                foreach cell $::env(HOLD_TRIM_CELLS) {
+                    if {[catch {insert_buffer -buffer_cell $cell -load_pins $target -buffer_name hold_branch \
+                                    -net_name hold_branch_net} buffer]} {
+                        continue
+                    }
+                    estimate_parasitics $estimate
+                    if {[get_property $target slack_max] >= $setup_margin} {
+                        set placed 1
+                        break
+                    }
+                    if {[catch {get_full_name $buffer} name]} {
+                        set name [$buffer getName]
+                    }
+                    remove_buffers $name
+                    estimate_parasitics $estimate
+                }
+                if {$placed} {
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend short [format "%s %.1f" [get_full_name $end] $slack]
+                break
+            }
+            incr padded
+        }
+    }
+    set_dont_use $::env(CTS_HOLD_CELLS)
+    puts "hold: $padded trim cells put on branches with setup slack; [llength $short] ends under the hold margin: [lrange $short 0 9]"
+}

@@ -32,6 +32,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_hold $::env(ROUTE_HOLD_MARGIN)
+move_hold_off_setup $::env(ROUTE_HOLD_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) -global_routing
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
