@@ -30,11 +30,11 @@ module d2d_intake #(
     output reg  [29:0]  s0_rd_addr,
     output reg          s0_wr_valid,
     output reg  [29:0]  s0_wr_addr,
-    output reg          s0_rd_rd_same,
-    output reg          s0_rd_wr_same,
-    output reg          s0_wr_rd_same,
-    output reg          s0_wr_wr_same,
-    output reg          s0_pair_same,
+    output wire         s0_rd_rd_same,
+    output wire         s0_rd_wr_same,
+    output wire         s0_wr_rd_same,
+    output wire         s0_wr_wr_same,
+    output wire         s0_pair_same,
 
     output reg  [1:0]   s1_rd_here,
     output reg  [29:0]  s1_rd_addr,
@@ -71,8 +71,13 @@ module d2d_intake #(
     reg  [6:0]  miss_avail [0:1];
     reg  [6:0]  wcb_avail [0:1];
 
-    reg  [1:0]  s0_rd_parity;
-    reg  [1:0]  s0_wr_parity;
+    reg  [2:0]  s0_rd_rd_part;
+    reg  [2:0]  s0_rd_wr_part;
+    reg  [2:0]  s0_wr_rd_part;
+    reg  [2:0]  s0_wr_wr_part;
+    reg  [2:0]  s0_pair_part;
+    reg  [3:0]  s0_rd_parity;
+    reg  [3:0]  s0_wr_parity;
     wire        s0_rd_module;
     wire        s0_wr_module;
     wire        rd_take;
@@ -83,6 +88,7 @@ module d2d_intake #(
     reg         wr_ready_next;
     integer     m;
     integer     n;
+    integer     part;
 
     assign rd_take = rd_valid & rd_ready;
     assign wr_take = wr_valid & wr_ready;
@@ -98,19 +104,28 @@ module d2d_intake #(
         end
     end
 
-    // Compare each new address with the request that will be in S2 beside it
+    // Compare each new address with the request that will be in S2 beside it, in thirds before S0. The fabric
+    // inputs leave 325 ps of the 625 ps grade for the whole compare, and S1 has time to spare for the last AND.
     always @(posedge clk) begin
-        s0_rd_rd_same <= (rd_addr == s0_rd_addr);
-        s0_rd_wr_same <= (rd_addr == s0_wr_addr);
-        s0_wr_rd_same <= (wr_addr == s0_rd_addr);
-        s0_wr_wr_same <= (wr_addr == s0_wr_addr);
-        s0_pair_same <= (wr_addr == rd_addr);
+        for (part = 0; part < 3; part = part + 1) begin
+            s0_rd_rd_part[part] <= (rd_addr[10*part +: 10] == s0_rd_addr[10*part +: 10]);
+            s0_rd_wr_part[part] <= (rd_addr[10*part +: 10] == s0_wr_addr[10*part +: 10]);
+            s0_wr_rd_part[part] <= (wr_addr[10*part +: 10] == s0_rd_addr[10*part +: 10]);
+            s0_wr_wr_part[part] <= (wr_addr[10*part +: 10] == s0_wr_addr[10*part +: 10]);
+            s0_pair_part[part] <= (wr_addr[10*part +: 10] == rd_addr[10*part +: 10]);
+        end
     end
 
-    // Select the module by address parity, half of it before S0
+    assign s0_rd_rd_same = &s0_rd_rd_part;
+    assign s0_rd_wr_same = &s0_rd_wr_part;
+    assign s0_wr_rd_same = &s0_wr_rd_part;
+    assign s0_wr_wr_same = &s0_wr_wr_part;
+    assign s0_pair_same = &s0_pair_part;
+
+    // Select the module by address parity, a quarter of it before S0
     always @(posedge clk) begin
-        s0_rd_parity <= {^rd_addr[29:15], ^rd_addr[14:0]};
-        s0_wr_parity <= {^wr_addr[29:15], ^wr_addr[14:0]};
+        s0_rd_parity <= {^rd_addr[29:23], ^rd_addr[22:15], ^rd_addr[14:8], ^rd_addr[7:0]};
+        s0_wr_parity <= {^wr_addr[29:23], ^wr_addr[22:15], ^wr_addr[14:8], ^wr_addr[7:0]};
     end
 
     assign s0_rd_module = ^s0_rd_parity;
