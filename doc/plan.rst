@@ -136,17 +136,20 @@ can be accepted at the same edge and travel through the pipeline side by side.
      - edge 0
      - The S0 registers take the address, tag and critical half of the read
        and the address, tag, data and byte mask of the write. They also take
-       the parities of the two halves of each address and five bypass bits,
-       which compare each new address with the read and write in S0 before
-       this edge (the requests that will be in S2 in the next cycle) and the
-       new write with the new read.
+       the parities of the four quarters of each address and five bypass
+       compares in thirds, which compare each new address with the read and
+       write in S0 before this edge (the requests that will be in S2 in the
+       next cycle) and the new write with the new read. A bypass bit is the
+       AND of its three thirds after S0. Only 325 ps of the 1.6 GHz grade's
+       period are left inside for the fabric inputs, so these trees stop at
+       10 and 8 bits before S0.
    * - S1
      - edge 0 to edge 1
      - Both S0 addresses are driven over the table and compared with every
        entry, 8 x ENTRIES compares of 30 bits. At edge 1 each module registers
        four hit vectors (read or write against miss or write-combine entries),
-       gated by the entry's valid. The module bit is the XOR of the two half
-       parities, and the reservation counters are charged.
+       gated by the entry's valid. The module bit is the XOR of the four
+       quarter parities, and the reservation counters are charged.
    * - S2
      - edge 1 to edge 2
      - The hits are masked with the entry state as it stands at edge 1, and
@@ -334,7 +337,7 @@ Clocks and modes
      - Clocks
    * - core_clk
      - north pin, fabric PLL
-     - 677.9 ps
+     - 677.9 ps (625.0 ps in the 1.6 GHz grade)
      - 20 and 10 ps
      - intake, hazard table, queues, core macro ports, return engine, link
        control
@@ -642,9 +645,10 @@ Utilization is a figure for the whole L, and the core logic is densest in the
 corner, so the synthesized netlist is also budgeted per region:
 
 * The north-west quarter is the corner of the L. The intake runs along the west
-  edge with the hazard table as one compact block beside it, the return engine
-  and return register sit at mid-height of the west edge, and the ring and scan
-  logic sit at the north edge.
+  edge with the hazard table beside it, each module's entries reaching toward
+  that module's arm (see Core period), the return engine and return register
+  sit at mid-height of the west edge, and the ring and scan logic sit at the
+  north edge.
 * The south-west arm holds module 0. Its lane registers form a column along the
   notch's vertical edge. Its return buffer lies toward the west edge within
   100 um of wire from the capture registers, with the toggle synchronizers and
@@ -840,8 +844,17 @@ Core period
 hazard cycle (S1) runs from the S0 address registers through a buffer tree over
 the 4 x ENTRIES entries and a 30-bit compare into the hit registers. With 20 ps
 of uncertainty, 70 ps clock to output and 40 ps setup at SS, 548 ps remain for
-the tree, the wire and the compare, so the table is placed as one compact block
-beside the intake.
+the tree, the wire and the compare.
+
+The placer spreads the table over the corner quarter, with each module's entries
+toward that module's arm, and this is faster than one compact block beside the
+intake. With the table's registers held in one block of the corner quarter
+(run hazard1 at 625.0 ps, tree stage), 287 hazard-cycle ends came within 25 ps
+of their limit, against 9 with the table spread (run hold1), and the worst
+core setup slack fell from +0.1 to -29.3 ps. Each entry's state feeds its
+module's send queue, miss tracker and write-combine gates every cycle, and the
+compare's fan-out from S0 is buffered anyway, so the block only moved the
+long wires from the compare to those paths.
 
 Fill latency
 ------------
@@ -960,6 +973,38 @@ about the lane register's clock to output to bring e near -10 ps. The spread of
 e across the 16 outputs of a lane stays within 30 ps. Every link tree keeps its
 insertion delay under 380 ps, and the core tree keeps its insertion delay under
 380 ps and its skew under 60 ps.
+
+The 1.6 GHz grade
+-----------------
+
+The same RTL and scripts build a faster grade of the block, with core_clk at
+1.6 GHz (625.0 ps) on the same outline and pins. The functional constraints
+take the period from CORE_GRADE (1475 or 1600), and every other clock,
+uncertainty, port budget and limit stays as above. The shorter period changes
+these budgets:
+
+* The hazard cycle keeps 495 ps for the tree, the wire and the compare, and the
+  core-side return read keeps 325 ps for the selects and the wire to the
+  return register.
+* The crossing bounds that use the core period (core to tx and rx, and rx to
+  core) are 625 ps.
+* Four core periods (2.500 ns) end before the toggle settles at SS (2.61 ns
+  after E0), so in the worst phase the first synchronizer stage samples on the
+  6th core edge and the first beat leaves on the 9th. The grade meets the
+  target of 9, with no spare edge for a synchronizer that resolves late. A
+  shorter path from the toggle to the beat or an earlier toggle would change
+  the cycle counts at the ports. The toggle must reach its first synchronizer
+  stage by the 6th edge, which leaves 5 x 625 - 2,610 = 515 ps for the rx
+  tree's insertion at the toggles less the core tree's at the synchronizers,
+  plus the route between them, and make clock-check holds that sum at both
+  corners. In a zero-delay simulation four core periods equal 2.5 rx periods
+  exactly, so the testbench counts 8.
+* The testbench runs the grade at 624.97 ps. At exactly 625.0 ps eight core
+  edges fall on every five edges of the bench's 1.0 ns tx clock, and the order
+  of core and tx edges never changes. A period 48 ppm shorter walks the phase
+  through every order and is slightly stricter.
+* Power rises with the clock, so the static drop is measured again on the
+  grade's own layout.
 
 Throughput
 ==========

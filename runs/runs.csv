@@ -20,3 +20,8 @@ full5,3a64fd4,make signoff (clean checkout),22.5,,5.3,0,2064,,SIGNOFF PASS: 28 p
 release1,f717d6e,whole sign-off --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars; lock passes in the working copy; first whole run on the bench of tbfix1
 release2,70e0b7d,make signoff --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars on the bench of mut4; every own check passes, si-proof included
 mut4,54bb3d6,bench gatesim coverage mutants,,,,,,,late far end catches mutant 101: all 27 of 30, control 19 of 20; coverage 100% lines
+fn1600,16068c8,bench coverage mutants,,,,,,,1.6 GHz grade's function group at 624.97 ps: bench 17 of 17 with fill latency 8; 27 of 30 mutants and 19 of 20 in control
+study1600,16068c8,route,-23.82,-52.5,12.85,0,2064,,released netlist at 625.0 ps; sign-off slack -26.4 ps at 4 S0 parity ends and hold +8.0 ps
+hold1,working tree after 16068c8,route,-26.07,-50.7,11.80,0,2064,,hold cells off setup paths within 25 and 15 ps; fabric inputs into S0 -21.6 ps
+hold2,b5ea0a2,route,-11.24,-28.4,14.64,0,2064,,as hold1 with trim cells; only the fabric inputs into S0 under 0 (-12.8 ps)
+hazard1,working tree after 16068c8,cts,-29.28,-29.3,-14.82,,,,hazard table's registers held in one block; 958 ends under 25 ps against 76
