@@ -152,7 +152,8 @@ FINAL_VARIABLES := DESIGN KIT_DIR MACRO_MASTERS ROUTE_FILL_CELLS FINAL_GDS_ALLOW
 FINAL_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACRO_MASTERS),$(KIT_DIR)/lef/$(macro).lef)
 FINAL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-IMAGE_FILES := doc/layout.png $(IMAGE_SMALL_WIDTH) $(FINAL_DIR)/$(DESIGN).png $(IMAGE_LARGE_WIDTH)
+LAYOUT_PICTURE := $(if $(filter 1475,$(GRADE)),doc/layout.png,doc/layout_$(GRADE).png)
+IMAGE_FILES := $(LAYOUT_PICTURE) $(IMAGE_SMALL_WIDTH) $(FINAL_DIR)/$(DESIGN).png $(IMAGE_LARGE_WIDTH)
 $(FINAL_DIR)/inputs.md5: FORCE | $(ECO_OUT)
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_VARIABLES))
 
