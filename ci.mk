@@ -29,13 +29,12 @@ ci-function:
 	    | tee $(CI_DIR)/function.log
 	@tail -1 $(CI_DIR)/function.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || { echo "ci: function checks failed"; exit 1; }
 
-# the flow at full size through detailed routing and the ECO; router violations and negative slack must be pending
+# the flow at full size through detailed routing and the ECO, which fixes the last violations on the routed
+# database; router violations and negative slack after it must be pending
 ci-flow: final
 	$(PYTHON) scripts/check_route_gate.py --route $(ROUTE_DIR)/$(DESIGN).route.txt \
-	    --timing $(ROUTE_DIR)/$(DESIGN).timing.txt --pending signoff/pending
-	$(PYTHON) scripts/check_route_gate.py --route $(ROUTE_DIR)/$(DESIGN).route.txt \
 	    --timing $(ECO_DIR)/$(DESIGN).timing.txt --pending signoff/pending \
-	    --drc $(ECO_DIR)/$(DESIGN).drc.rpt --def $(FINAL_DIR)/$(DESIGN).def
+	    --drc $(ECO_DIR)/$(DESIGN).drc.rpt --drc-later --def $(FINAL_DIR)/$(DESIGN).def
 
 # the route gate must fail on router violations that the pending list does not name
 test-route-gate:

@@ -151,6 +151,8 @@ def main():
     parser.add_argument("--timing", required=True, help="the route stage's timing table")
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--drc", help="the router's marker report (default: beside the summary)")
+    parser.add_argument("--drc-later", action="store_true",
+                        help="the marker report is a later detailed route's, whose markers are the count")
     parser.add_argument("--def", dest="def_file", help="the routed DEF, for the die outline (default: beside the summary)")
     parser.add_argument("--design", default="ameland_d2d")
     args = parser.parse_args()
@@ -169,12 +171,20 @@ def main():
         sys.exit(f"route gate: FAIL, {args.route} has no detailed route count")
     violations = int(counts[drc_keys[-1]])
     print(f"route gate: {violations} router violations ({drc_keys[-1]})")
+
+    # a later report of the router, such as the ECO's after its own detailed route, takes the place of the count
+    markers = None
+    if args.drc and args.drc_later:
+        markers = read_markers(args.drc)
+        print(f"route gate: {len(markers)} router violations after the ECO's detailed route ({args.drc})")
+        violations = len(markers)
     allowed = allowed_markers(pending)
     if violations and allowed is None:
         failures.append(f"{violations} router violations, and signoff/pending has no route_markers row")
     elif violations:
         # the row covers only the pins that touch the notch, which the router takes for an obstruction
-        markers = read_markers(args.drc)
+        if markers is None:
+            markers = read_markers(args.drc)
         if len(markers) != violations:
             sys.exit(f"route gate: FAIL, {args.drc} holds {len(markers)} markers, the summary {violations}")
         edges = notch_edges(read_die(args.def_file))
