@@ -4,8 +4,11 @@ Ameland-D2D design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings R1 to R12 come from the first review of the
-architecture, S1 to S4 from a second review of the decisions added to it, and
-T1 to T3 from a review of the clock gates added before every macro port.
+architecture, S1 to S4 from a second review of the decisions added to it,
+T1 to T3 from a review of the clock gates added before every macro port, and
+G1 to G5 from a review of the plan for the 1.6 GHz grade, which looked for what
+breaks or is judged wrongly when core_clk moves from 677.9 to 625.0 ps while
+the other clocks and the testbench stay.
 Every fix is in the Ameland-D2D specification or the Ameland-D2D interface
 specification, and none of them eases a requirement. The runs are those of the
 specification's Verification plan, and a result names the first fault that a
@@ -212,3 +215,58 @@ failing run met.
      - Both enable budgets are derived in the specification's Timing budgets.
      - layout timing
      - +93.4 ps at the worst write gate (flow run 27)
+   * - G1
+     - Pipelining the return pick adds a core edge between a fill's toggle and
+       its first beat, so a lone fill leaves on the 10th edge at 625 ps, and
+       the testbench, which wants exactly 4 edges after the toggle, fails every
+       lone fill. An earlier toggle or a 3-edge path fails the reference
+       model's check of at least 4 edges.
+     - critical
+     - The pick is not given another stage. The grade keeps every cycle count
+       at the ports and gives up the spare cycle of the fill latency.
+     - latency run at 624.97 ps, lone fills by index
+     - passes in run fn1600 (fill latency 8 in the zero-delay bench)
+   * - G2
+     - At 625 ps four core periods equal 2.5 rx periods, so the zero-delay
+       bench counts 8 while the worst case at SS is 9 with no spare, and the
+       clock check still held the 1.475 GHz split of 50 and 50 ps.
+     - major
+     - The grade's fill-latency figure is the clock check's: the toggle
+       reaches its first synchronizer stage by the 6th edge, with 515 ps for
+       the insertion difference and the route together, at SS and FF.
+     - make clock-check on the grade's layout at both corners
+     - passes on flow run 1600-1: the sum is at most 13.9 ps at SS and 1.7 ps
+       at FF against 515 ps, so the first beat leaves by the 9th edge in the
+       worst phase at both corners (the bench counts 8)
+   * - G3
+     - A registered stage added to the core reset's fanout resets the core
+       registers on the 4th edge after core_rst_n falls, and the reference
+       model fails an intake that is still ready on the 3rd.
+     - major
+     - The reset is not deepened. The reset fanout's paths met at 625 ps once
+       the hold repair's cells were taken off them (run hold2), so the
+       synchronizer's second stage was not replicated either.
+     - resets and reset_lengths at 624.97 ps
+     - pass in run fn1600
+   * - G4
+     - Hold-repair buffers of 35 to 45 ps sat just before the endpoints of the
+       worst core setup paths, about the whole 52.9 ps deficit, and the
+       fabric inputs into S0 were not named as a class.
+     - major
+     - The hold repair's cells come off the paths within the setup margin and
+       go onto branches with setup slack. The study table has a class for the
+       fabric inputs into S0.
+     - the 625 ps study table with its hold-repair column (run study1600)
+     - the table (run study1600) gave 30 to 90 ps of hold repair on the worst
+       paths of every class; with the cells moved and the intake's compares
+       split, the grade's layout passes the sign-off command's slack check at
+       every corner (run release-1600)
+   * - G5
+     - With the bench's tx clock at exactly 1.0 ns and the core at exactly
+       625 ps, eight core edges fall on every five tx edges, so the reset in
+       every cycle sees one order of core and tx edges.
+     - minor
+     - The grade's bench runs at 624.97 ps, with the reason in the grade's
+       sign-off configuration.
+     - resets and random at 624.97 ps
+     - pass in run fn1600
