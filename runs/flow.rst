@@ -269,3 +269,23 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,814
      - scan inputs timed on their chains' clocks, shift hold padded at D pins fed by inputs, route hold margin 15 ps; shift ECO +1.2 to +9.4 ps; whole sign-off run full4
+   * - 29
+     - 2026-12-25 01:05
+     - final (1.475 GHz)
+     - +6.9 (extracted, after the ECO)
+     - 0
+     - +14.5 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,757
+     - files of commit 49be711: intake compares in thirds, hold cells off setup paths within 25 and 15 ps, setup ECO (1 cell swapped); route stage +4.5 ps
+   * - 1600-1
+     - 2026-12-25 01:15
+     - final (1.6 GHz)
+     - +0.9 (extracted, after the ECO)
+     - 0
+     - +12.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,848
+     - files of commit 49be711 at GRADE=1600; route stage -12.3 ps at u_intake.s0_wr_parity[3] and 2 shorts on M6, which the ECO's detailed route cleared; setup ECO swapped 5 cells

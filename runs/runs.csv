@@ -25,3 +25,9 @@ study1600,16068c8,route,-23.82,-52.5,12.85,0,2064,,released netlist at 625.0 ps;
 hold1,working tree after 16068c8,route,-26.07,-50.7,11.80,0,2064,,hold cells off setup paths within 25 and 15 ps; fabric inputs into S0 -21.6 ps
 hold2,b5ea0a2,route,-11.24,-28.4,14.64,0,2064,,as hold1 with trim cells; only the fabric inputs into S0 under 0 (-12.8 ps)
 hazard1,working tree after 16068c8,cts,-29.28,-29.3,-14.82,,,,hazard table's registers held in one block; 958 ends under 25 ps against 76
+fn2-1475,052f592,bench coverage mutants,,,,,,,intake change: bench 17 of 17 and coverage pass; 27 of 30 and 19 of 20 mutants, the same four survivors
+fn2-1600,052f592,bench coverage mutants,,,,,,,intake change at 624.97 ps: bench 17 of 17 and coverage pass; 27 of 30 and 19 of 20 mutants
+flow-29,49be711,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade; route stage +4.47 ps; ECO swapped 1 cell
+flow-1600-1,49be711,final,0.94,0,12.87,0,2064,23848,1.6 GHz grade; route stage -12.28 ps and 2 M6 shorts, cleared by the ECO
+release-1600,49be711,make signoff --release (1.6 GHz),13.1,,8.1,0,2064,,23 checks passed and none failed; the constraint audits had not ended when the session did; no verdict
+full6,49be711,whole sign-off --record (1.475 GHz),10.8,,12.3,0,2064,,23 checks passed and none failed; make verify and checks pass; audits not ended; no verdict

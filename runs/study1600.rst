@@ -209,3 +209,16 @@ The decisions, class by class:
 
 The three runs hold1, hold2 and hazard1 used scratch build folders and the
 flow of their commits' working trees; only hold2's flow was committed.
+
+Outcome
+=======
+
+The grade's own flow (run 1600-1, files of commit ``49be711``: the intake
+change, the hold change and an ECO that gives the cells of the setup paths
+still under 5 ps a faster threshold voltage in place) ended with +0.9 ps of
+setup at SS and +12.9 ps of hold at FF in the ECO stage's table, and the whole
+sign-off's slack check passed all 42 items, +13.1 ps of functional setup at SS
+and +8.1 ps of hold at FF (run release-1600). Its route stage alone read
+-12.3 ps at ``u_intake.s0_wr_parity[3]``, the quarter parity of bits 29 to 23,
+which still carries a hold cell of 60 ps on its branch, and left two shorts on
+M6 beside module 1's fence, which the ECO's detailed route cleared.
