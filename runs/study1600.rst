@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run study1600: the released netlist at 625.0 ps
-==============================================
+===============================================
 
 The synthesized netlist of commit ``7ecc4e3`` (the 1.475 GHz grade's, 85,460
 cells) was placed, given its trees and routed with core_clk constrained at
