@@ -18,7 +18,18 @@ shift through 16 chains (4,108 bits), shift proof, si proof, four-state reset,
 equivalence of the final netlist with the RTL, utilization (65.6% placed),
 SLVT share (15.7%), floorplan, scan and feed points.
 
-Every sign-off check that had ended passed, 23 in all, among them slack (42
+Of the 23 sign-off checks that had ended, electrical failed and 22 passed::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst link[0].u_rx_core_reset.u_select/B2 0.3257 ns (at most 0.32),
+            link[0].u_rx_pin_reset.u_select/B2 0.3234 ns (at most 0.32)
+            fail slew/shift/SS: the same 3 pins
+
+The pins are the scan_mode inputs of module 0's rx reset selects, which the
+scan_mode net reaches without a repeater on this layout; the 1.6 GHz layout
+passes the same check. The fix, a repeater on that net or a slew margin in the
+placement's repair, needs another flow run and was not made; both items stand
+in ``signoff/pending``. The checks that passed include slack (42
 of 42: functional setup +10.8 ps at SS, hold +12.3 ps at FF, shift hold
 +10.1 ps at FF), ir (2.37% on VDD, 1.64% on VSS), lvs, drc, routing, gatesim,
 equiv, bench, coverage and mutants. The constraint audits, clocks, goals and

@@ -30,4 +30,4 @@ fn2-1600,052f592,bench coverage mutants,,,,,,,intake change at 624.97 ps: bench 
 flow-29,49be711,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade; route stage +4.47 ps; ECO swapped 1 cell
 flow-1600-1,49be711,final,0.94,0,12.87,0,2064,23848,1.6 GHz grade; route stage -12.28 ps and 2 M6 shorts, cleared by the ECO
 release-1600,49be711,make signoff --release (1.6 GHz),13.1,,8.1,0,2064,,23 checks passed and none failed; the constraint audits had not ended when the session did; no verdict
-full6,49be711,whole sign-off --record (1.475 GHz),10.8,,12.3,0,2064,,23 checks passed and none failed; make verify and checks pass; audits not ended; no verdict
+full6,49be711,whole sign-off --record (1.475 GHz),10.8,,12.3,0,2064,,22 checks passed; electrical failed (3 scan_mode pins 325.7 ps slew against 320); make verify and checks pass; audits not ended; no verdict
