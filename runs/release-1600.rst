@@ -73,3 +73,14 @@ ended at 04:10, after the audits' two sessions (functional and shift mode, SS)
 had run for more than two hours each, where the whole run on release 1.0's
 layout had taken 83 to 89 minutes. The session ended before the run did, so
 the run has no verdict and the grade is not signed off by it.
+
+The project's own checks ran on the same layout beside the run, since ``make
+signoff`` starts them only after the sign-off command ends: ``make verify
+GRADE=1600`` passed the clock check (core insertion 329.7 ps and skew 33.3 ps
+at SS, fill latency 9 core edges at SS and FF with the sum of insertion
+difference and route at most 13.9 ps against 515 ps), the lane table, the scan
+shift through 16 chains (4,108 bits), the shift and si proofs, the four-state
+reset and equivalence of the final netlist with the RTL, and ``make checks
+GRADE=1600`` passed utilization (65.8% placed), the SLVT share (15.1%), the
+floorplan, scan and feed points. ``make handoff GRADE=1600`` built and read
+back every view (232 s).
