@@ -69,6 +69,85 @@ foreach pass {hold logic} {
     }
 }
 puts $summary "cells given a faster threshold voltage: $swapped, swaps taken back for hold or no gain: $refused"
+
+# The mode ports' nets (scan_mode to the clock muxes and reset selects, scan_en to the scan flops) are constant in
+# both modes, so no repair before saw a transition on them, while the electrical sign-off judges their slew as well.
+# Lift the case analysis on these ports, and give the driver of each of their nets that comes within the margin of
+# the Liberty's slew limit at SS a faster threshold voltage of the same footprint, in place; then stop if any pin
+# is still over the limit
+proc slew_report {violators} {
+    set flags [expr {$violators ? {-violators} : {}}]
+    with_output_to_variable text [list report_check_types -max_slew -corner slow {*}$flags -digits 2]
+    set rows {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew]} {
+            error "eco_setup: unread line in the slew report: $line"
+        }
+        lappend rows [list $pin $limit $slew]
+    }
+    return $rows
+}
+set mode_ports [get_ports $::env(ECO_SLEW_PORTS)]
+foreach row [slew_report 0] {
+    set limit [lindex $row 1]
+}
+if {![info exists limit]} {
+    error "eco_setup: the slew report gave no limit"
+}
+set target [expr {$limit - $::env(ECO_SLEW_MARGIN)}]
+set_max_transition $target [current_design]
+unset_case_analysis $mode_ports
+set lifted [slew_report 1]
+# hold the ports again as the functional constraints do, and keep the pins whose net is then constant
+set_case_analysis 0 $mode_ports
+set held {}
+foreach row $lifted {
+    set pin [get_pins -quiet [lindex $row 0]]
+    if {$pin eq ""} {
+        error "eco_setup: no pin [lindex $row 0] in the slew report"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
+        lappend held [list $pin $driver]
+    }
+}
+unset_case_analysis $mode_ports
+set slew_swapped 0
+foreach pair $held {
+    lassign $pair pin driver
+    set cell [get_cells -of_objects $driver]
+    set inst [$block findInst [get_full_name $cell]]
+    set master [[$inst getMaster] getName]
+    while {[get_property $pin slew_max] > $target && ![$inst isDoNotTouch] &&
+           [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+        set master $stem[dict get {R L L SL} $vt]
+        replace_cell $cell [get_lib_cells */$master]
+        incr slew_swapped
+    }
+}
+set slew_worst 0.0
+set slew_left {}
+foreach pair $held {
+    set pin [lindex $pair 0]
+    set slew [get_property $pin slew_max]
+    set slew_worst [expr {max($slew_worst, $slew)}]
+    if {$slew > $target} {
+        lappend slew_left [get_full_name $pin]
+    }
+}
+set_case_analysis 0 $mode_ports
+puts $summary "mode-port nets within $::env(ECO_SLEW_MARGIN) ps of the slew limit of $limit ps at SS with the case\
+    analysis on $::env(ECO_SLEW_PORTS) lifted: [llength $held] pins; drivers given a faster threshold voltage:\
+    $slew_swapped; worst slew after: [format %.1f $slew_worst] ps; pins still within the margin: [llength $slew_left]\
+    [lrange $slew_left 0 9]"
+if {$slew_worst > $limit} {
+    close $summary
+    error "eco_setup: slew of $slew_worst ps at SS over the limit of $limit ps on a mode port's net"
+}
 puts $summary "functional setup after the ECO: [worst max] ps, hold [worst min] ps"
 close $summary
 write_checkpoint_files
