@@ -339,3 +339,15 @@ Run 27 (build_r6, commit 0e5d8c9) places and holds the lanes before the placemen
 Run 28 (build_r8, files of commit 18f25c3) reran every stage from synthesis, since the functional SDC is one of synthesis's inputs: gatesyn gave the same `cells 85460`, `registers 19378`, `area 19970.907`. The shift-mode pass after the tree put `8 delay cells before 4 SI pins and port paths that missed hold in the shift mode`. The route stage's hold repair at 15 ps reported `[INFO RSZ-0032] Inserted 2744 hold buffers.`, and the router ended at `[WARNING DRT-9950] 2064 violations lie between ports or fixed metal and a notch of the die`. The ECO: `shift hold before the ECO: 1.16 ps`, `nets rerouted: 11`, `shift hold after the ECO: 9.35 ps`, again with the 2,064 notch markers alone. laypnr's functional timing after the ECO, on extracted wires: core_clk +15.18 ps at SS, hold +11.87 ps at FF; design area 23,814 um2 (332 um2 over run 27, from the larger hold margin).
 
 A `make` call that named the build folder by its full path, after one that named it by the `build` link, restarted every stage from the floorplan, because the stamps held the input files' paths. The rebuilt stages gave the same timing tables to the hundredth of a picosecond.
+
+## Runs 29 and 1600-1: both speed grades from the files of commit 49be711
+
+Run 29 (1.475 GHz, build folder build_g1475) and run 1600-1 (1.6 GHz, its build/1600) ran every stage from synthesis, side by side at 8 threads each. gatesyn gave `cells 85512`, `registers 19392`, `area 19985.050` at 677.9 ps and `cells 85311`, `registers 19392`, `area 19995.795` at 625.0 ps.
+
+Run 29's route stage: `worst setup slack between registers after repair at global route: 0.0 ps`, `[INFO RSZ-0032] Inserted 4942 hold buffers.`, `[WARNING DRT-9950] 2064 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: rx0_clk). No wire mends them.` The ECO: `shift hold before the ECO: 8.36 ps`, `nets rerouted: 14`, `shift hold after the ECO: 8.36 ps`; the setup ECO `functional setup before the ECO: 4.46 ps, hold 14.53 ps`, `cells given a faster threshold voltage: 1, swaps taken back for hold or no gain: 0`, `functional setup after the ECO: 6.48 ps, hold 14.53 ps`.
+
+Run 1600-1's route stage: `worst setup slack between registers after repair at global route: -95.27 ps`, `[INFO RSZ-0032] Inserted 3896 hold buffers.` at global route and `Inserted 2785 hold buffers.` on the extracted wires, `[WARNING DRT-9910] 2064 violations are left after 13 rounds; this layout does not close.` and `detailed route violations after the repair on extracted wires: 2066` (two M6 shorts besides the notch markers). The ECO: `shift hold before the ECO: 4.63 ps`, `nets rerouted: 11`, `shift hold after the ECO: 7.57 ps`, with the notch markers alone; the setup ECO `functional setup before the ECO: 1.48 ps, hold 7.79 ps`, `cells given a faster threshold voltage: 5, swaps taken back for hold or no gain: 2`.
+
+## Runs 30 and 1600-2: the slew ECO, from a clean checkout of commit e66568c
+
+A clean clone of e66568c with an empty build folder (build_rel11) ran `make final` and `make final GRADE=1600` side by side at 8 threads each, from 06:06 to 06:38 (1.475 GHz) and 07:01 (1.6 GHz). Synthesis gave the same netlists as runs 29 and 1600-1 (md5 equal), and the route stage the same DEF (md5 equal) for both grades, so every stage up to routing repeats at this thread count. The ECO stage's new step wrote `mode-port nets within 10 ps of the slew limit of 320.00 ps at SS with the case analysis on scan_mode scan_en lifted: 12 pins; drivers given a faster threshold voltage: 1; worst slew after: 297.3 ps; pins still within the margin: 0` at 1.475 GHz (u_core_reset.u_select_inv, INVx2 from R to L) and `... 11 pins; drivers given a faster threshold voltage: 1; worst slew after: 284.3 ps; pins still within the margin: 0` at 1.6 GHz (u_tx_rd_reset.u_select_inv, INVx2 from R to L). The final DEFs differ from runs 29 and 1600-1 in these two cells only, and the timing tables after the ECO are equal to theirs.
