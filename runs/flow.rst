@@ -289,3 +289,23 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,848
      - files of commit 49be711 at GRADE=1600; route stage -12.3 ps at u_intake.s0_wr_parity[3] and 2 shorts on M6, which the ECO's detailed route cleared; setup ECO swapped 5 cells
+   * - 30
+     - 2026-12-25 06:38
+     - final (1.475 GHz)
+     - +6.9 (extracted, after the ECO)
+     - 0
+     - +14.5 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,757
+     - files of commit e66568c in a clean checkout with an empty build folder; same files as run 29 up to routing; the ECO's slew step swapped u_core_reset.u_select_inv to LVT (``runs/slew1.rst``)
+   * - 1600-2
+     - 2026-12-25 07:01
+     - final (1.6 GHz)
+     - +0.9 (extracted, after the ECO)
+     - 0
+     - +12.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,848
+     - files of commit e66568c at GRADE=1600, same checkout; same files as run 1600-1 up to routing; the slew step swapped u_tx_rd_reset.u_select_inv to LVT

@@ -31,3 +31,8 @@ flow-29,49be711,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade; route stage +4.
 flow-1600-1,49be711,final,0.94,0,12.87,0,2064,23848,1.6 GHz grade; route stage -12.28 ps and 2 M6 shorts, cleared by the ECO
 release-1600,49be711,make signoff --release (1.6 GHz),13.1,,8.1,0,2064,,23 checks passed and none failed; the constraint audits had not ended when the session did; no verdict
 full6,49be711,whole sign-off --record (1.475 GHz),10.8,,12.3,0,2064,,22 checks passed; electrical failed (3 scan_mode pins 325.7 ps slew against 320); make verify and checks pass; audits not ended; no verdict
+flow-30,e66568c,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade from a clean checkout and an empty build folder; same files as flow-29 up to routing; the slew ECO swapped u_core_reset.u_select_inv to LVT
+flow-1600-2,e66568c,final,0.94,0,12.87,0,2064,23848,1.6 GHz grade from the same clean checkout; same files as flow-1600-1 up to routing; the slew ECO swapped u_tx_rd_reset.u_select_inv to LVT
+recA,e66568c,sign-off --only bench size placement power routing slack electrical --record (1.475 GHz),10.8,,10.1,,,,"on flow-30: all 7 checks passed, electrical 13 of 13 (worst slew 301.4 ps); 16 figures recorded"
+exc1475,e66568c,sign-off --only exceptions --record (1.475 GHz),,,,,,,"on flow-29, stopped after 100 min in the functional audit (its shift audit had not started at -j 2); no figure written"
+exc1600,e66568c,sign-off --only exceptions --record (1.6 GHz),,,,,,,"on flow-1600-1, stopped after 55 min: the functional audit traced 26 ports a minute against 112 at 1.475 GHz; the grade's whole run records instead"
