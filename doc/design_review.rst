@@ -235,9 +235,9 @@ failing run met.
        reaches its first synchronizer stage by the 6th edge, with 515 ps for
        the insertion difference and the route together, at SS and FF.
      - make clock-check on the grade's layout at both corners
-     - passes on flow run 1600-1: the sum is at most 13.9 ps at SS and 1.7 ps
-       at FF against 515 ps, so the first beat leaves by the 9th edge in the
-       worst phase at both corners (the bench counts 8)
+     - passes on flow runs 1600-1 and 1600-2: the sum is at most 13.9 ps at
+       SS and 1.7 ps at FF against 515 ps, so the first beat leaves by the 9th
+       edge in the worst phase at both corners (the bench counts 8)
    * - G3
      - A registered stage added to the core reset's fanout resets the core
        registers on the 4th edge after core_rst_n falls, and the reference
@@ -260,7 +260,7 @@ failing run met.
      - the table (run study1600) gave 30 to 90 ps of hold repair on the worst
        paths of every class; with the cells moved and the intake's compares
        split, the grade's layout passes the sign-off command's slack check at
-       every corner (run release-1600)
+       every corner (runs release-1600 and rel-1600)
    * - G5
      - With the bench's tx clock at exactly 1.0 ns and the core at exactly
        625 ps, eight core edges fall on every five tx edges, so the reset in

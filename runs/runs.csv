@@ -35,4 +35,5 @@ flow-30,e66568c,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade from a clean che
 flow-1600-2,e66568c,final,0.94,0,12.87,0,2064,23848,1.6 GHz grade from the same clean checkout; same files as flow-1600-1 up to routing; the slew ECO swapped u_tx_rd_reset.u_select_inv to LVT
 recA,e66568c,sign-off --only bench size placement power routing slack electrical --record (1.475 GHz),10.8,,10.1,,,,"on flow-30: all 7 checks passed, electrical 13 of 13 (worst slew 301.4 ps); 16 figures recorded"
 exc1475,e66568c,sign-off --only exceptions --record (1.475 GHz),,,,,,,"on flow-29, stopped after 100 min in the functional audit (its shift audit had not started at -j 2); no figure written"
-exc1600,e66568c,sign-off --only exceptions --record (1.6 GHz),,,,,,,"on flow-1600-1, stopped after 55 min: the functional audit traced 26 ports a minute against 112 at 1.475 GHz; the grade's whole run records instead"
+exc1600,e66568c,sign-off --only exceptions --record (1.6 GHz),,,,,,,"on flow-1600-1, stopped after 55 min in the functional audit (its shift audit had not started at -j 2); the grade's whole run records instead"
+rel-1600,e66568c,make signoff GRADE=1600 SIGNOFF_FLAGS=--record (clean checkout),13.1,,8.1,0,2064,,"on flow-1600-2: SIGNOFF FAIL, 27 passed, clocks failed (50 clock pins of module 1's toggle synchronizers at up to 79.9 ps against 60 ps at TT); 20 figures recorded; own checks pass"
