@@ -37,3 +37,4 @@ recA,e66568c,sign-off --only bench size placement power routing slack electrical
 exc1475,e66568c,sign-off --only exceptions --record (1.475 GHz),,,,,,,"on flow-29, stopped after 100 min in the functional audit (its shift audit had not started at -j 2); no figure written"
 exc1600,e66568c,sign-off --only exceptions --record (1.6 GHz),,,,,,,"on flow-1600-1, stopped after 55 min in the functional audit (its shift audit had not started at -j 2); the grade's whole run records instead"
 rel-1600,e66568c,make signoff GRADE=1600 SIGNOFF_FLAGS=--record (clean checkout),13.1,,8.1,0,2064,,"on flow-1600-2: SIGNOFF FAIL, 27 passed, clocks failed (50 clock pins of module 1's toggle synchronizers at up to 79.9 ps against 60 ps at TT); 20 figures recorded; own checks pass"
+rel-1475,2781969,make signoff SIGNOFF_FLAGS=--release (clean checkout),10.8,,12.3,0,2064,,"on flow-30: SIGNOFF FAIL, 28 passed, clocks failed (port skew of u_intake.s0_wr_addr[20], 39.9 ps at SS and 34.5 ps at TT against 33.9); record 22 of 22 passed; own checks stopped at the session end"
