@@ -128,16 +128,20 @@ $(ROUTE_OUT): $(ROUTE_DIR)/inputs.md5
 
 route: $(ROUTE_OUT)
 
-# ECO on the routed database: delay cells before the SI pins that still miss hold in the shift mode, then faster
-# threshold voltages on the functional setup paths that still miss, in place
-ECO_INPUTS := $(ROUTE_OUT) $(SDC_SHIFT) $(SDC_FUNC) flow/eco.tcl flow/eco_setup.tcl flow/hold.tcl flow/timing.tcl \
+# ECO on the routed database: a copy of the driver for each clock leaf over the clock pins' slew limit, delay cells
+# before the SI pins that still miss hold in the shift mode, then faster threshold voltages in place on the late core
+# port registers' clock buffers and on the functional setup paths that still miss
+ECO_INPUTS := $(ROUTE_OUT) $(SDC_SHIFT) $(SDC_FUNC) flow/eco_clock.tcl flow/eco.tcl flow/eco_setup.tcl flow/hold.tcl flow/timing.tcl \
     flow/report.tcl flow/load.tcl tools/tools.mk
 $(ECO_DIR)/inputs.md5: FORCE | $(ROUTE_OUT)
 	$(call stamp,$(ECO_INPUTS),$(ECO_VARIABLES))
 
 $(ECO_OUT): $(ECO_DIR)/inputs.md5
 	STAGE_INPUT=$(ROUTE_OUT) STAGE_DIR=$(ECO_DIR) \
-	    $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	    $(PNR_RUN) flow/eco_clock.tcl > $(ECO_DIR)/eco_clock.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_clock.log; rm -f $(ECO_OUT); exit 1; }
+	STAGE_INPUT=$(ECO_OUT) STAGE_DIR=$(ECO_DIR) \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; rm -f $(ECO_OUT); exit 1; }
 	STAGE_INPUT=$(ECO_OUT) STAGE_DIR=$(ECO_DIR) \
 	    $(PNR_RUN) flow/eco_setup.tcl > $(ECO_DIR)/eco_setup.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco_setup.log; rm -f $(ECO_OUT); exit 1; }
@@ -145,7 +149,7 @@ $(ECO_OUT): $(ECO_DIR)/inputs.md5
 	    $(PNR_RUN) flow/timing.tcl > $(ECO_DIR)/timing.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/timing.log; rm -f $(ECO_OUT); exit 1; }
 	@grep -E '^hold:' $(ECO_DIR)/eco.log
-	@cat $(ECO_DIR)/$(DESIGN).eco.txt $(ECO_DIR)/$(DESIGN).eco_setup.txt $(ECO_DIR)/$(DESIGN).timing.txt
+	@cat $(ECO_DIR)/$(DESIGN).eco_clock.txt $(ECO_DIR)/$(DESIGN).eco.txt $(ECO_DIR)/$(DESIGN).eco_setup.txt $(ECO_DIR)/$(DESIGN).timing.txt
 
 eco: $(ECO_OUT)
 

@@ -21,10 +21,116 @@ proc worst {delay} {
 }
 puts $summary "functional setup before the ECO: [worst max] ps, hold [worst min] ps"
 
+# Hold the core port registers' clock arrivals within the port-skew limit (a share of the core period, less a margin)
+# of their mean at SS and FF, since the port budgets count from that mean. A register that the tree hangs on a
+# deeper branch than the others arrives late: give the buffers on its clock path a faster threshold voltage of the
+# same footprint, from its own leaf towards the root, and keep a swap only where the register gains and setup and
+# hold keep their worst slack or the margins; then stop if a register is still over the limit
+set block [ord::get_db_block]
+set skew_clock $::env(ECO_PORT_SKEW_CLOCK)
+set skew_limit [expr {$::env(ECO_PORT_SKEW_SHARE) * [get_property [get_clocks $skew_clock] period]}]
+set skew_target [expr {$skew_limit - $::env(ECO_PORT_SKEW_MARGIN)}]
+foreach name {fabric_inputs fabric_outputs} {
+    if {![info exists ::$name] || ![llength [set ::$name]]} {
+        error "eco_setup: the functional constraints name no $name"
+    }
+}
+set port_registers {}
+foreach pin [get_fanout -from $::fabric_inputs -endpoints_only -flat] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to $::fabric_outputs -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+# {register {corner offset}}: each port register's clock arrival less the mean of them all, at each corner
+proc port_offsets {} {
+    set offsets {}
+    dict for {corner pins} [::clock_arrival::sinks $::skew_clock] {
+        set times {}
+        dict for {pin time} $pins {
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $::port_registers $name]} {
+                dict set times $name $time
+                dict set ::port_clock_pins $name $pin
+            }
+        }
+        if {![dict size $times]} {
+            error "eco_setup: no port register on the $::skew_clock tree at $corner"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+        dict for {name time} $times {
+            dict set offsets $name $corner [expr {$time - $mean}]
+        }
+    }
+    return $offsets
+}
+proc worst_offset {offsets name} {
+    set worst 0.0
+    foreach value [dict values [dict get $offsets $name]] {
+        if {abs($value) > abs($worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+proc offset_range {offsets} {
+    set high 0.0
+    dict for {name corners} $offsets {
+        set high [expr {max($high, abs([worst_offset $offsets $name]))}]
+    }
+    return $high
+}
+set offsets [port_offsets]
+puts $summary "core port registers: [dict size $offsets]; worst clock arrival off their mean at SS or FF:\
+    [format %.1f [offset_range $offsets]] ps against the limit of [format %.1f $skew_limit] ps less a margin of\
+    $::env(ECO_PORT_SKEW_MARGIN) ps"
+set skew_swapped 0
+dict for {name corners} $offsets {
+    if {[worst_offset $offsets $name] <= $skew_target} {
+        continue
+    }
+    set pin [dict get $port_clock_pins $name]
+    while {[llength $pin] == 1 && [worst_offset $offsets $name] > $skew_target} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set inst [$block findInst [get_full_name $cell]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+            set before [worst_offset $offsets $name]
+            set setup_before [worst max]
+            set hold_before [worst min]
+            replace_cell $cell [get_lib_cells */$stem[dict get {R L L SL} $vt]]
+            set trial [port_offsets]
+            if {[worst_offset $trial $name] < $before && [offset_range $trial] <= max([offset_range $offsets], $skew_target) &&
+                [worst max] >= min($setup_before, $setup_margin) && [worst min] >= min($hold_before, $hold_margin)} {
+                set offsets $trial
+                incr skew_swapped
+                puts $summary "clock buffer [get_full_name $cell] of $name given [dict get {R L L SL} $vt]: [format %.1f $before]\
+                    to [format %.1f [worst_offset $offsets $name]] ps off the mean"
+                continue
+            }
+            replace_cell $cell [get_lib_cells */$master]
+        }
+        # go up one buffer
+        set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    }
+}
+set skew_worst [offset_range $offsets]
+puts $summary "clock buffers given a faster threshold voltage: $skew_swapped; worst port register after:\
+    [format %.1f $skew_worst] ps off the mean"
+if {$skew_worst > $skew_limit} {
+    close $summary
+    error "eco_setup: a core port register is clocked [format %.1f $skew_worst] ps off the mean, over [format %.1f $skew_limit] ps"
+}
+
 # give the cells on the setup paths that still miss the margin a faster threshold voltage of the same footprint,
 # hold repair's cells first, so that no wire moves; keep a swap only where hold at every pin of the cell keeps its
 # margin and the path gains
-set block [ord::get_db_block]
 set swapped 0
 set refused 0
 foreach pass {hold logic} {

@@ -132,6 +132,19 @@ ECO_HOLD_MARGIN  := 10
 # flow's extracted wires read these nets' slew 20 ps over sign-off's on flow runs 29 and 1600-1
 ECO_SLEW_PORTS  := scan_mode scan_en
 ECO_SLEW_MARGIN := 10
+# the clock pins' slew limit at TT that sign-off holds the registers to on this kit; the ECO splits each leaf that
+# drives a register's clock pin over it less the margin, since the flow's extraction read the worst pin 5.9 ps under
+# sign-off's on flow run 1600-2 (74.0 against 79.9 ps, run rel-1600) and 1.4 ps over on flow run 30. A split moves
+# its sinks' clock earlier: with a margin of 10 ps the 1.475 GHz layout's leaf at 51.5 ps was split too and its
+# return-pick registers lost 3 ps of setup, so the margin covers the offset seen and no more
+CLOCK_SLEW_LIMIT      := 60
+ECO_CLOCK_SLEW_MARGIN := 8
+# the core port registers' clock arrivals stay within this share of the core period of their mean at SS and FF, as
+# sign-off holds them, less a margin, since the flow read the late register 0.9 ps over sign-off at SS and 3.6 ps at
+# FF on flow run 30
+ECO_PORT_SKEW_CLOCK  := core_clk
+ECO_PORT_SKEW_SHARE  := 0.05
+ECO_PORT_SKEW_MARGIN := 5
 CTS_HOLD_CELLS     := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CTS_HOLD_CROSSINGS := core_clk:ring_clk
 CTS_HOLD_FREE_INPUTS := rx0_data* rx1_data*
@@ -175,8 +188,8 @@ CTS_VARIABLES := DESIGN CORE_GRADE KIT_DIR MACRO_MASTERS SDC_FUNC SDC_SHIFT SHIF
 IR_VARIABLES := DESIGN CORE_GRADE KIT_DIR MACRO_MASTERS SDC_FUNC FP_TAP_CELL IR_VOLTS IR_CELL_MW IR_MACRO_DUTY IR_LIMITS \
     IR_LAYER_OHMS
 ECO_VARIABLES := DESIGN CORE_GRADE KIT_DIR MACRO_MASTERS SDC_FUNC SDC_SHIFT PLACE_DONT_USE CTS_HOLD_CELLS ECO_SHIFT_HOLD_MARGIN \
-    ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_PORTS ECO_SLEW_MARGIN \
-    ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_FILL_CELLS
+    ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_PORTS ECO_SLEW_MARGIN CLOCK_SLEW_LIMIT ECO_CLOCK_SLEW_MARGIN \
+    ECO_PORT_SKEW_CLOCK ECO_PORT_SKEW_SHARE ECO_PORT_SKEW_MARGIN ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_FILL_CELLS
 ROUTE_VARIABLES := DESIGN CORE_GRADE KIT_DIR MACRO_MASTERS SDC_FUNC PLACE_DONT_USE CTS_WIRE_LAYER CTS_HOLD_CELLS \
     CTS_HOLD_CROSSINGS CTS_HOLD_FREE_INPUTS ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_HOLD_SETUP_MARGIN HOLD_TRIM_CELLS ROUTE_TIME_LIMIT \
     ROUTE_FILL_CELLS TOGGLE_REGISTER TOGGLE_SYNC
