@@ -351,3 +351,16 @@ Run 1600-1's route stage: `worst setup slack between registers after repair at g
 ## Runs 30 and 1600-2: the slew ECO, from a clean checkout of commit e66568c
 
 A clean clone of e66568c with an empty build folder (build_rel11) ran `make final` and `make final GRADE=1600` side by side at 8 threads each, from 06:06 to 06:38 (1.475 GHz) and 07:01 (1.6 GHz). Synthesis gave the same netlists as runs 29 and 1600-1 (md5 equal), and the route stage the same DEF (md5 equal) for both grades, so every stage up to routing repeats at this thread count. The ECO stage's new step wrote `mode-port nets within 10 ps of the slew limit of 320.00 ps at SS with the case analysis on scan_mode scan_en lifted: 12 pins; drivers given a faster threshold voltage: 1; worst slew after: 297.3 ps; pins still within the margin: 0` at 1.475 GHz (u_core_reset.u_select_inv, INVx2 from R to L) and `... 11 pins; drivers given a faster threshold voltage: 1; worst slew after: 284.3 ps; pins still within the margin: 0` at 1.6 GHz (u_tx_rd_reset.u_select_inv, INVx2 from R to L). The final DEFs differ from runs 29 and 1600-1 in these two cells only, and the timing tables after the ECO are equal to theirs.
+
+## Runs 31 and 1600-3: the clock ECO, from a clean checkout of commit 40428fd
+
+A clean clone of 40428fd with an empty build folder (build_rel12) ran `make final` and `make final GRADE=1600` side by side at 8 threads each, from 14:45 to 15:14 (1.475 GHz) and 15:35 (1.6 GHz). The route stage gave the same DEF as runs 29 and 1600-1 (md5 equal) for both grades; the ECO stage's new first step, a session of laypnr with the kit's typical libraries alone, then wrote:
+
+- 1.475 GHz: `worst slew at 19428 register clock pins at TT before the ECO: 51.5 ps against the limit of 60 ps less a margin of 8 ps; nets with a pin over 52.0 ps: 0`, and the setup step `clock buffer clkbuf_leaf_224__021225_ of u_intake.s0_wr_addr[20]$_DFF_P_ given SL: 42.8 to 32.2 ps off the mean`, `functional setup after the ECO: 6.48 ps, hold 12.19 ps`.
+- 1.6 GHz: `net clknet_leaf_118__021225_ (74.0 ps at 51 pins over): 30 of 59 sinks moved to eco_clock_split_0 (BUFx12f_ASAP7_75t_L) on net clknet_leaf_118__021225__split in the fence sync1`, `worst slew at 19428 register clock pins at TT after the ECO: 50.2 ps`, `[WARNING DRT-9910] 2064 violations are left after 5 rounds; this layout does not close.` (the notch markers alone), and `functional setup after the ECO: 1.48 ps, hold 8.60 ps`, `core port registers: 958; worst clock arrival off their mean at SS or FF: 9.4 ps`.
+
+The ECO's timing table, now read with the constraints after extraction, gave core_clk +6.52 ps at SS and hold +12.19 ps at FF (1.475 GHz), +1.48 ps and +8.60 ps (1.6 GHz). The same ECO in the working build folder (build_g1475, on runs 29 and 1600-1's routed databases) gave the same summaries and tables.
+
+Earlier tries of the step on the same routed databases, in scratch folders: with the new cell legalized outside the fence, the router ended with `Number of violations = 2067` (a corner spacing and an end-of-line keep-out on M4 against VSS beside the new cell), and a second round that rerouted the marked nets from their pins raised it to six `Same Net` markers, so the copy of a fence's leaf now joins the fence's group. With a margin of 10 ps the step also split the 1.475 GHz layout's leaf clknet_leaf_194__021225_ (51.5 ps): `functional setup before the ECO: 1.42 ps, hold 10.86 ps`, 3 ps less setup than without the split.
+
+Each stop of the new steps was seen to fail on a bad setting: `ECO_PORT_SKEW_SHARE=0.01 ECO_PORT_SKEW_MARGIN=-100` on the 1.475 GHz ECO database ended `eco_setup: a core port register is clocked 32.2 ps off the mean, over 6.8 ps` (exit 2), and `CLOCK_SLEW_LIMIT=49 ECO_CLOCK_SLEW_MARGIN=0` on the 1.6 GHz routed database split two leaves and ended `eco_clock: register clock pins at TT still over 49.0 ps on _021626_` (exit 2), a net that a clock gate drives and that the step does not split.
