@@ -8,21 +8,22 @@ set out $dir/$::env(DESIGN)
 set work $dir/work
 set rules $::env(KIT_DIR)/rcx_patterns.rules
 
-# write one mode's constraints with the port budgets resolved after the tree, read as the route stage reads them with
-# both corners loaded, and that session's slack by path group for the read-back
+# write one mode's constraints with the port budgets resolved on the routed wires, read as the ECO stage's timing
+# table reads them with both corners loaded: extracted first, so that the budgets count from the mean clock arrival on
+# the wires, as sign-off counts them; then that session's slack by path group for the read-back
 if {$step eq "constraints"} {
     set mode $::env(HANDOFF_MODE)
     set ::clock_tree_built 1
     read_kit {slow fast}
     read_db $::env(HANDOFF_DB)
-    read_sdc $::env(HANDOFF_SDC_SOURCE)
     source $::env(KIT_DIR)/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -for_timing -ext_model_file $rules
+    read_sdc $::env(HANDOFF_SDC_SOURCE)
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp -digits 4 $work/$mode.timer.sdc
     puts "handoff: wrote $work/$mode.timer.sdc"
 
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $rules
     set ::env(STAGE_DIR) $work/$mode
     file mkdir $::env(STAGE_DIR)
     write_timing_table
