@@ -235,9 +235,10 @@ failing run met.
        reaches its first synchronizer stage by the 6th edge, with 515 ps for
        the insertion difference and the route together, at SS and FF.
      - make clock-check on the grade's layout at both corners
-     - passes on flow runs 1600-1 and 1600-2: the sum is at most 13.9 ps at
-       SS and 1.7 ps at FF against 515 ps, so the first beat leaves by the 9th
-       edge in the worst phase at both corners (the bench counts 8)
+     - passes on flow runs 1600-1, 1600-2 and 1600-3: the sum is at most
+       13.9 ps at SS and 1.7 ps at FF against 515 ps (13.5 and 1.5 ps on run
+       1600-3), so the first beat leaves by the 9th edge in the worst phase at
+       both corners (the bench counts 8)
    * - G3
      - A registered stage added to the core reset's fanout resets the core
        registers on the 4th edge after core_rst_n falls, and the reference
