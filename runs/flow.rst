@@ -309,3 +309,23 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,848
      - files of commit e66568c at GRADE=1600, same checkout; same files as run 1600-1 up to routing; the slew step swapped u_tx_rd_reset.u_select_inv to LVT
+   * - 31
+     - 2026-12-25 15:14
+     - final (1.475 GHz)
+     - +6.5 (extracted, after the ECO)
+     - 0
+     - +12.2 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,757
+     - files of commit 40428fd in a clean checkout with an empty build folder; same route as run 30; the clock ECO gave the intake's leaf buffer clkbuf_leaf_224__021225_ SLVT (u_intake.s0_wr_addr[20] 42.8 to 32.2 ps off the core port registers' mean) and split no leaf (worst register clock pin 51.5 ps at TT); the table is now read after extraction (``runs/eco_clock1.rst``)
+   * - 1600-3
+     - 2026-12-25 15:35
+     - final (1.6 GHz)
+     - +1.5 (extracted, after the ECO)
+     - 0
+     - +8.6 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,848
+     - files of commit 40428fd at GRADE=1600, same checkout; same route as run 1600-2; the clock ECO split the toggle synchronizers' leaf clknet_leaf_118__021225_ inside the fence (74.0 to 50.2 ps at TT)

@@ -38,3 +38,6 @@ exc1475,e66568c,sign-off --only exceptions --record (1.475 GHz),,,,,,,"on flow-2
 exc1600,e66568c,sign-off --only exceptions --record (1.6 GHz),,,,,,,"on flow-1600-1, stopped after 55 min in the functional audit (its shift audit had not started at -j 2); the grade's whole run records instead"
 rel-1600,e66568c,make signoff GRADE=1600 SIGNOFF_FLAGS=--record (clean checkout),13.1,,8.1,0,2064,,"on flow-1600-2: SIGNOFF FAIL, 27 passed, clocks failed (50 clock pins of module 1's toggle synchronizers at up to 79.9 ps against 60 ps at TT); 20 figures recorded; own checks pass"
 rel-1475,2781969,make signoff SIGNOFF_FLAGS=--release (clean checkout),10.8,,12.3,0,2064,,"on flow-30: SIGNOFF FAIL, 28 passed, clocks failed (port skew of u_intake.s0_wr_addr[20], 39.9 ps at SS and 34.5 ps at TT against 33.9); record 22 of 22 passed; own checks stopped at the session end"
+flow-31,40428fd,final,6.52,0,12.19,0,2064,23757,"1.475 GHz grade from a clean checkout and an empty build folder; same route as flow-30; the clock ECO gave clkbuf_leaf_224__021225_ SLVT, taking u_intake.s0_wr_addr[20] from 42.8 to 32.2 ps off the core port registers' mean; timing table read after extraction"
+flow-1600-3,40428fd,final,1.48,0,8.60,0,2064,23848,"1.6 GHz grade from the same clean checkout; same route as flow-1600-2; the clock ECO split clknet_leaf_118__021225_ inside the fence (worst register clock pin 74.0 to 50.2 ps at TT)"
+rel2-1600,40428fd,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),4.8,,6.3,0,2064,,"on flow-1600-3: SIGNOFF PASS ameland_d2d_1600, 29 passed; clock-pin slew 49.1 ps at TT, core port skew 10.9 ps at SS; record 22 of 22; own checks pass"
