@@ -329,3 +329,23 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,848
      - files of commit 40428fd at GRADE=1600, same checkout; same route as run 1600-2; the clock ECO split the toggle synchronizers' leaf clknet_leaf_118__021225_ inside the fence (74.0 to 50.2 ps at TT)
+   * - 32
+     - 2026-12-25 19:44
+     - final (1.475 GHz)
+     - +6.5 (extracted, after the ECO)
+     - 0
+     - +12.2 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,757
+     - files of commit 0c25a5f in a clean checkout with an empty build folder, for release 1.1; the synthesis netlist, the route DEF and the final DEF equal run 31's (md5 equal), and so do the ECO's report lines
+   * - 1600-4
+     - 2026-12-25 20:02
+     - final (1.6 GHz)
+     - +1.5 (extracted, after the ECO)
+     - 0
+     - +8.6 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 23,848
+     - files of commit 0c25a5f at GRADE=1600, same checkout, side by side with run 32 at 8 threads each; the synthesis netlist, the route DEF and the final DEF equal run 1600-3's (md5 equal)

@@ -6,29 +6,29 @@ flow-13,ff527ed,final,1.3,0,4.5,0,1204,23438,extracted by the layout tool; route
 flow-15,26a6d81,final,0.9,0,4.5,0,1061,23438,whole sign-off run full1 on this layout: 32 sign-off routing markers on M6
 flow-final2,working tree after 26a6d81,final,9.1,0,5.7,0,2064,22379,pins inside the die; sign-off run full2: routing and lvs clean
 flow-19,86957e0,final,8.9,0,3.9,0,2064,23400,fence on the corner side; sign-off routing item passes; rx lane skew 6.2 ps
-ci-local,2906cb7,final,8.88,0,3.9,0,2064,,make ci end to end at 8 threads: function OPEN (mutants 25 of 30), route gate, early, checks and equivalence pass
+ci-local,2906cb7,final,8.88,0,3.9,0,2064,,"make ci end to end at 8 threads: function OPEN (mutants 25 of 30), route gate, early, checks and equivalence pass"
 flow-r4,4a7e7f7,final,1.12,0,4.87,0,2686,23532,netlist with the macro clock gates; 6258 delay cells at the tree stage
 flow-h_flowe,1230335,final,11.64,0,2.70,0,2064,23662,port buffers and placed scan enable tree; sign-off electrical items pass; 3937 delay cells at the tree stage
 flow-20,4a7e7f7,final,1.12,0,4.87,0,2686,23532,macro clock gates; 622 markers on M6 beside module 1's macro pins
 pir20,4a7e7f7,power and ir,,,,,,,sign-off power 223.5 mW and drop 25.3% VDD 26.2% VSS on the old grid (was 402 mW and 46.8/48.4%)
 flow-26,f7c4757,final,8.8,0,9.1,0,2064,23522,shift ECO; 9 tx lanes over the skew budget
 flow-27,0e5d8c9,final,12.38,0,7.70,0,2064,23482,lanes held before the repairs; lane table and clock check pass; whole sign-off run full3
-full3,0e5d8c9,whole sign-off,-196.3,,-5.6,0,2064,,SIGNOFF FAIL: gatesim (seed1), slack (scan_in[15] setup, 2 hold), constrained port_hold; ir, sdc, clocks, mutants, drc pass
+full3,0e5d8c9,whole sign-off,-196.3,,-5.6,0,2064,,"SIGNOFF FAIL: gatesim (seed1), slack (scan_in[15] setup, 2 hold), constrained port_hold; ir, sdc, clocks, mutants, drc pass"
 flow-28,18f25c3,final,15.18,0,11.87,0,2064,23814,scan inputs on their chains' clocks; D-pin shift hold pads; route hold margin 15 ps
 full4,18f25c3,whole sign-off,22.5,,5.3,0,2064,,every check passed; FAIL only on six stale pending rows (removed); figures recorded in runs/signoff.csv
 full5,3a64fd4,make signoff (clean checkout),22.5,,5.3,0,2064,,SIGNOFF PASS: 28 passed; lock not applicable outside the project folder; own checks pass
 release1,f717d6e,whole sign-off --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars; lock passes in the working copy; first whole run on the bench of tbfix1
-release2,70e0b7d,make signoff --release,22.5,,5.3,0,2064,,SIGNOFF PASS: 29 passed with the release bars on the bench of mut4; every own check passes, si-proof included
-mut4,54bb3d6,bench gatesim coverage mutants,,,,,,,late far end catches mutant 101: all 27 of 30, control 19 of 20; coverage 100% lines
+release2,70e0b7d,make signoff --release,22.5,,5.3,0,2064,,"SIGNOFF PASS: 29 passed with the release bars on the bench of mut4; every own check passes, si-proof included"
+mut4,54bb3d6,bench gatesim coverage mutants,,,,,,,"late far end catches mutant 101: all 27 of 30, control 19 of 20; coverage 100% lines"
 fn1600,16068c8,bench coverage mutants,,,,,,,1.6 GHz grade's function group at 624.97 ps: bench 17 of 17 with fill latency 8; 27 of 30 mutants and 19 of 20 in control
 study1600,16068c8,route,-23.82,-52.5,12.85,0,2064,,released netlist at 625.0 ps; sign-off slack -26.4 ps at 4 S0 parity ends and hold +8.0 ps
 hold1,working tree after 16068c8,route,-26.07,-50.7,11.80,0,2064,,hold cells off setup paths within 25 and 15 ps; fabric inputs into S0 -21.6 ps
 hold2,b5ea0a2,route,-11.24,-28.4,14.64,0,2064,,as hold1 with trim cells; only the fabric inputs into S0 under 0 (-12.8 ps)
 hazard1,working tree after 16068c8,cts,-29.28,-29.3,-14.82,,,,hazard table's registers held in one block; 958 ends under 25 ps against 76
-fn2-1475,052f592,bench coverage mutants,,,,,,,intake change: bench 17 of 17 and coverage pass; 27 of 30 and 19 of 20 mutants, the same four survivors
+fn2-1475,052f592,bench coverage mutants,,,,,,,"intake change: bench 17 of 17 and coverage pass; 27 of 30 and 19 of 20 mutants, the same four survivors"
 fn2-1600,052f592,bench coverage mutants,,,,,,,intake change at 624.97 ps: bench 17 of 17 and coverage pass; 27 of 30 and 19 of 20 mutants
 flow-29,49be711,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade; route stage +4.47 ps; ECO swapped 1 cell
-flow-1600-1,49be711,final,0.94,0,12.87,0,2064,23848,1.6 GHz grade; route stage -12.28 ps and 2 M6 shorts, cleared by the ECO
+flow-1600-1,49be711,final,0.94,0,12.87,0,2064,23848,"1.6 GHz grade; route stage -12.28 ps and 2 M6 shorts, cleared by the ECO"
 release-1600,49be711,make signoff --release (1.6 GHz),13.1,,8.1,0,2064,,23 checks passed and none failed; the constraint audits had not ended when the session did; no verdict
 full6,49be711,whole sign-off --record (1.475 GHz),10.8,,12.3,0,2064,,22 checks passed; electrical failed (3 scan_mode pins 325.7 ps slew against 320); make verify and checks pass; audits not ended; no verdict
 flow-30,e66568c,final,6.86,0,14.53,0,2064,23757,1.475 GHz grade from a clean checkout and an empty build folder; same files as flow-29 up to routing; the slew ECO swapped u_core_reset.u_select_inv to LVT
@@ -41,3 +41,7 @@ rel-1475,2781969,make signoff SIGNOFF_FLAGS=--release (clean checkout),10.8,,12.
 flow-31,40428fd,final,6.52,0,12.19,0,2064,23757,"1.475 GHz grade from a clean checkout and an empty build folder; same route as flow-30; the clock ECO gave clkbuf_leaf_224__021225_ SLVT, taking u_intake.s0_wr_addr[20] from 42.8 to 32.2 ps off the core port registers' mean; timing table read after extraction"
 flow-1600-3,40428fd,final,1.48,0,8.60,0,2064,23848,"1.6 GHz grade from the same clean checkout; same route as flow-1600-2; the clock ECO split clknet_leaf_118__021225_ inside the fence (worst register clock pin 74.0 to 50.2 ps at TT)"
 rel2-1600,40428fd,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),4.8,,6.3,0,2064,,"on flow-1600-3: SIGNOFF PASS ameland_d2d_1600, 29 passed; clock-pin slew 49.1 ps at TT, core port skew 10.9 ps at SS; record 22 of 22; own checks pass"
+flow-32,0c25a5f,final,6.52,0,12.19,0,2064,23757,"1.475 GHz grade for release 1.1, from a clean checkout and an empty build folder; synthesis, route and final DEF equal flow-31's"
+flow-1600-4,0c25a5f,final,1.48,0,8.60,0,2064,23848,"1.6 GHz grade for release 1.1, same checkout; synthesis, route and final DEF equal flow-1600-3's"
+rel11-1475,0c25a5f,make signoff SIGNOFF_FLAGS=--release (clean checkout),12.8,,12.3,0,2064,,"on flow-32: SIGNOFF PASS ameland_d2d, 29 passed; core port skew 29.4 ps at SS against 33.9; clock-pin slew 50.1 ps at TT; record 22 of 22; own checks pass"
+rel11-1600,0c25a5f,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),4.8,,6.3,0,2064,,"on flow-1600-4: SIGNOFF PASS ameland_d2d_1600, 29 passed; clock-pin slew 49.1 ps at TT, core port skew 10.9 ps at SS; record 22 of 22; own checks pass"
