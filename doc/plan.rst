@@ -43,8 +43,8 @@ a link-down could still drop it.
 
 For each fill the far end sends a header flit with the miss index and two data
 flits. The unpacker captures them on the module's forwarded clock, writes the
-data into the return buffer at the miss index, and flips the fill-done toggle
-of that index. The return engine sees the synchronized toggle, reads the line
+data into the return buffer at the miss index if the core awaits that fill, and
+flips the fill-done toggle of that index. The return engine sees the synchronized toggle, reads the line
 and the miss's metadata in one cycle, and sends the critical half and then the
 other half.
 
@@ -323,6 +323,17 @@ line stays in the macro output registers until its second beat. The bus
 alternates between the modules when both have a line staged, and a module can
 pick again in the cycle of its second beat, so lines follow back to back.
 
+The unpacker writes only the fills that the core will accept. The return engine
+registers the awaited flag (valid, sent and not got) of every index, and each
+unpacker takes its module's flags through two-flop synchronizers. A fill header
+is written if the flag of its index is set and no fill has written that row
+since the flag rose, and the row stays held until the flag falls. A read's flag
+rises one core cycle after its hand-over and crosses within about 3 ns, while
+its header alone takes 5 ns to reach the pins. Every other fill, repeated or
+stale, still flips its toggle and is dropped and counted by the core, and a
+line that waits for return credits keeps its data. The toggle timing, and with
+it every cycle count at the ports, is the same for written and unwritten fills.
+
 Clocks and modes
 ================
 
@@ -572,6 +583,10 @@ Crossings
      - core
      - 64 toggles each, two-flop synchronizers beside the toggles
      - fill done, with the data qualified in the return buffer
+   * - core
+     - rx0, rx1
+     - 64 registered flags per module, two-flop synchronizers
+     - misses that await a fill, which the unpacker may write
    * - rx0, rx1
      - core
      - 6-bit Gray count, two-flop synchronizers

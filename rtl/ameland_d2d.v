@@ -150,6 +150,7 @@ module ameland_d2d #(
     wire [17:0]             meta_rdata;
     wire [1023:0]           rb_rd_data;
     wire [127:0]            fill_toggle;
+    wire [127:0]            awaited;
     wire [1:0]              init_ack_seen;
     wire [511:0]            tx_lanes;
     wire [511:0]            rx_lanes;
@@ -431,6 +432,7 @@ module ameland_d2d #(
         .miss_free       (miss_free),
         .miss_free_index (miss_free_index),
         .fill_drop       (fill_drop),
+        .awaited         (awaited),
         .idle            (returns_idle),
         .ret_valid       (ret_valid),
         .ret_data        (ret_data),
@@ -640,6 +642,7 @@ module ameland_d2d #(
                 .rst           (rx_rst),
                 .core_rst      (~rx_core_rst_n[m]),
                 .rx_data       (rx_lanes[256*m +: 256]),
+                .awaited       (awaited[64*m +: 64]),
                 .init_ack_seen (init_ack_seen[m]),
                 .credit_gray   (credit_gray),
                 .rb_wr_en      (rb_wr_en),

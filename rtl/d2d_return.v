@@ -25,6 +25,7 @@ module d2d_return #(
     output wire [1:0]             miss_free,
     output wire [11:0]            miss_free_index,
     output wire [1:0]             fill_drop,
+    output wire [127:0]           awaited,
     output wire                   idle,
 
     output reg                    ret_valid,
@@ -133,6 +134,7 @@ module d2d_return #(
             reg  [ENTRIES-1:0] taken;
             reg  [ENTRIES-1:0] last_pick;
             reg  [ENTRIES-1:0] above;
+            reg  [63:0]        awaited_flags;
             reg                staged;
             reg  [5:0]         staged_index;
             reg                staged_error;
@@ -183,6 +185,17 @@ module d2d_return #(
             end
 
             assign fill_drop[m] = |drop;
+
+            // Register the awaited flags for the unpacker's synchronizer
+            always @(posedge clk) begin
+                if (rst) begin
+                    awaited_flags <= 64'd0;
+                end else begin
+                    awaited_flags <= awaiting;
+                end
+            end
+
+            assign awaited[64*m +: 64] = awaited_flags;
 
             // Pick a filled miss whose predecessor has gone. Misses filled in
             // earlier cycles are chosen a cycle ahead, round robin; a fill seen

@@ -5,6 +5,7 @@ module d2d_rx_unpacker (
     input  wire         rst,
     input  wire         core_rst,
     input  wire [255:0] rx_data,
+    input  wire [63:0]  awaited,
     output reg          init_ack_seen,
     output reg  [5:0]   credit_gray,
     output reg          rb_wr_en,
@@ -24,6 +25,8 @@ module d2d_rx_unpacker (
     reg  [255:0] capture;
     reg  [1:0]   ack_run;
     reg  [1:0]   position;
+    reg          fill_write;
+    reg  [63:0]  filled;
 
     wire         is_ack;
     wire         run_done;
@@ -32,6 +35,9 @@ module d2d_rx_unpacker (
     wire         credit_return;
     wire [5:0]   credit_count;
     wire [5:0]   credit_next;
+    wire [63:0]  awaited_seen;
+    wire [63:0]  header_select;
+    wire         write_ok;
     wire         toggle_clk;
     wire [63:0]  toggle_flip;
 
@@ -69,14 +75,49 @@ module d2d_rx_unpacker (
     assign fill_header = (position == POS_HEADER) & (flit_type == 4'h2);
     assign credit_return = (position == POS_HEADER) & ((flit_type == 4'h2) | (flit_type == 4'h0)) & capture[245];
 
+    // Synchronize the core's awaited flags
+    d2d_sync #(
+        .WIDTH (64)
+    ) u_awaited_sync (
+        .clk (rx_clk),
+        .d   (awaited),
+        .q   (awaited_seen)
+    );
+
+    // Write a fill only into the row of a miss that the core awaits and that no
+    // fill has written since. The core drops every other fill event, so a repeated
+    // or stale fill would otherwise overwrite a line that still waits to be returned.
+    // The core raises a flag when it hands the read to the link, at least two rx
+    // cycles before the read's own fill can reach the capture registers.
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : header_bits
+            localparam [5:0] INDEX = i;
+
+            assign header_select[i] = (capture[251:246] == INDEX);
+        end
+    endgenerate
+
+    assign write_ok = |(header_select & awaited_seen & ~filled);
+
+    // Hold a written row until the core no longer awaits it
+    always @(posedge rx_clk) begin
+        if (core_rst) begin
+            filled <= 64'd0;
+        end else begin
+            filled <= (filled & awaited_seen) | (header_select & {64{fill_header & write_ok}});
+        end
+    end
+
     // Step through header and data positions
     always @(posedge rx_clk) begin
         if (rst) begin
             position <= POS_DROP;
+            fill_write <= 1'b0;
             rb_wr_en <= 1'b0;
             rb_wr_half <= 1'b0;
         end else if (run_done) begin
             position <= POS_HEADER;
+            fill_write <= 1'b0;
             rb_wr_en <= 1'b0;
             rb_wr_half <= 1'b0;
         end else begin
@@ -94,7 +135,10 @@ module d2d_rx_unpacker (
                     position <= POS_DROP;
                 end
             endcase
-            rb_wr_en <= fill_header | (position == POS_DATA0);
+            if (fill_header) begin
+                fill_write <= write_ok;
+            end
+            rb_wr_en <= (fill_header & write_ok) | ((position == POS_DATA0) & fill_write);
             rb_wr_half <= (position == POS_DATA0);
         end
     end
@@ -122,7 +166,8 @@ module d2d_rx_unpacker (
         end
     end
 
-    // Flip the fill-done toggle with the second data flit's write, on the falling edge.
+    // Flip the fill-done toggle in the second data flit's write slot, on the falling edge,
+    // whether or not the fill was written, so that the core counts the fills it drops.
     // Only the core reset clears the toggles, so that a link reset cannot make or lose a fill event.
     d2d_clock_inv u_toggle_clock (
         .clk   (rx_clk),
@@ -135,7 +180,7 @@ module d2d_rx_unpacker (
         for (i = 0; i < 64; i = i + 1) begin : flip_bits
             localparam [5:0] INDEX = i;
 
-            assign toggle_flip[i] = rb_wr_en & rb_wr_half & (rb_wr_index == INDEX);
+            assign toggle_flip[i] = rb_wr_half & (rb_wr_index == INDEX);
         end
     endgenerate
 

@@ -64,6 +64,11 @@ reason = "reset states of tx and rx, seen by link control through two-flop synch
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_return.part*.awaited_flags*"]
+reason = "flags of the misses that await a fill, from core_clk into each rx clock, where they let the unpacker write only the fills that the core will accept"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring.snap_ack*", "u_ring.evt_ack*", "u_link.snap_req*", "u_link.evt_req*", "u_link.module_up*"]
 reason = "four-phase request and acknowledge levels and the module-up status between ring_clk and core_clk"
 
