@@ -25,7 +25,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload +seed=1", "+test=random +seed=2", "+test=latency +seed=3", "+test=order +seed=4",
                  "+test=resets +seed=5", "+test=reset_flits +seed=6", "+test=reset_lengths +seed=7",
-                 "+test=credits +seed=8", "+test=ring +seed=9"]
+                 "+test=credits +seed=8", "+test=ring +seed=9", "+test=repeat_fill +seed=10"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/d2d_ref_model.sv",

@@ -1331,6 +1331,15 @@ reason.
        ends that answer INIT 120 to 135 ns late and send stale fill headers
        with write credits until then, after which STATUS must count no fill
        event.
+   * - repeat_fill
+     - 10
+     - The L2 holds its return credits while two or three lines of one
+       module wait in the return buffer, and the far end sends one waiting
+       line's fill again with other data, 1 to 45 ns after its own, for each
+       waiting line and both modules. Every waiting line must return its own
+       data without ret_error, and STATUS must count one fill event for each
+       repeat. Prints each case and fails with the count of cases whose data
+       changed.
 
 Every run also checks these rules throughout:
 

@@ -489,6 +489,13 @@ module ameland_d2d_tb;
     discarded = captured[31:16];
   endtask
 
+  // read CFG and STATUS[31:0] only, for the fill_dropped count
+  task automatic ring_read_dropped(output logic [15:0] dropped);
+    logic [63:0] captured;
+    ring_access('0, 1'b0, captured, 48);
+    dropped = captured[47:32];
+  endtask
+
   task automatic ring_read(output logic [15:0] config_value, output logic [47:0] status);
     logic [63:0] captured;
     ring_access('0, 1'b0, captured);
@@ -2108,6 +2115,143 @@ module ameland_d2d_tb;
     finish_run();
   endtask
 
+  // repeated fill: one waiting line's fill sent again while the L2 holds its return credits
+  task automatic repeat_fill_case(input bit module_index, input int waiting, input int repeated, input real delay,
+                                  inout logic [15:0] dropped, output bit wrong);
+    logic [29:0] lines [3];
+    logic [15:0] dropped_now;
+    logic [511:0] repeat_line;
+    logic [511:0] returned;
+    longint lines_before;
+    longint wrong_before;
+    int received;
+    int injected;
+    realtime limit;
+    real gap;
+    string verdict;
+
+    // take every return credit with four lines of the other module
+    l2.credit_mode = CREDIT_HOLD;
+    lines_before = l2.lines;
+    for (int index = 0; index < 4; index++) l2.push_read(fresh_line(!module_index), random_word() % 2, 0);
+    limit = $realtime + 1000.0;
+    while (l2.lines - lines_before < 4) begin
+      @(posedge core_clk);
+      if ($realtime > limit) fail("repeat_fill: the lines that take the return credits did not return");
+    end
+
+    // hold the reads' fills until every read has reached the far end
+    if (module_index) far1.hold_fills = 1'b1;
+    else far0.hold_fills = 1'b1;
+    received = module_index ? far1.reads_received : far0.reads_received;
+    for (int index = 0; index < waiting; index++) begin
+      lines[index] = fresh_line(module_index);
+      l2.push_read(lines[index], random_word() % 2, 0);
+    end
+    limit = $realtime + 1000.0;
+    while ((module_index ? far1.reads_received : far0.reads_received) - received < waiting) begin
+      @(posedge core_clk);
+      if ($realtime > limit) fail($sformatf("repeat_fill: the far end of module %0d did not receive %0d reads",
+                                            module_index, waiting));
+    end
+
+    // send the fills back to back, and the repeat after the chosen line's fill
+    injected = module_index ? far1.injected_sent : far0.injected_sent;
+    if (module_index) begin
+      far1.repeat_addr = lines[repeated];
+      far1.repeat_delay = delay;
+      far1.repeat_armed = 1'b1;
+      far1.release_fills_at($realtime);
+    end else begin
+      far0.repeat_addr = lines[repeated];
+      far0.repeat_delay = delay;
+      far0.repeat_armed = 1'b1;
+      far0.release_fills_at($realtime);
+    end
+    limit = $realtime + 1000.0;
+    while ((module_index ? far1.injected_sent : far0.injected_sent) == injected) begin
+      @(posedge core_clk);
+      if ($realtime > limit) fail($sformatf("repeat_fill: the far end of module %0d sent no repeat", module_index));
+    end
+    gap = module_index ? far1.injected_time - far1.repeat_origin : far0.injected_time - far0.repeat_origin;
+
+    // The repeat reaches the core within 20 ns of its header, and STATUS counts it within STATUS_BOUND.
+    #(20.0 + STATUS_BOUND);
+    ring_read_dropped(dropped_now);
+    if (dropped_now - dropped != 16'd1)
+      fail($sformatf("repeat_fill: module %0d, %0d lines waiting: fill_dropped rose by %0d for one repeated fill",
+                     module_index, waiting, dropped_now - dropped));
+    dropped = dropped_now;
+    if (l2.lines - lines_before != 4)
+      fail($sformatf("repeat_fill: %0d lines returned without return credits", l2.lines - lines_before - 4));
+
+    // give the credits back and compare every waiting line
+    wrong_before = scoreboard.lines_wrong;
+    l2.credit_mode = CREDIT_AT_ONCE;
+    wait_quiet(1000.0, "repeat_fill");
+    wrong = scoreboard.lines_wrong != wrong_before;
+    verdict = "";
+    repeat_line = module_index ? far1.injected_line : far0.injected_line;
+    for (int index = 0; index < waiting; index++) begin
+      if (!scoreboard.returned_line.exists(lines[index]))
+        fail($sformatf("repeat_fill: line %h returned no data", lines[index]));
+      returned = scoreboard.returned_line[lines[index]];
+      if (returned === repeat_line)
+        verdict = {verdict, $sformatf(", R%0d returned the repeated fill's data", index + 1)};
+      else if (returned[255:0] === repeat_line[255:0] || returned[511:256] === repeat_line[511:256])
+        verdict = {verdict, $sformatf(", R%0d returned half %0d of the repeated fill's data", index + 1,
+                                      returned[255:0] === repeat_line[255:0] ? 0 : 1)};
+      else if (returned !== far_line(lines[index]))
+        verdict = {verdict, $sformatf(", R%0d returned other data", index + 1)};
+    end
+    $display("repeat_fill: module %0d, %0d lines waiting, R%0d repeated %0.2f ns after its fill: %s%s", module_index,
+             waiting, repeated + 1, gap, wrong ? "FAIL" : "pass", verdict);
+  endtask
+
+  task automatic run_repeat_fill();
+    real delays [5];
+    logic [15:0] config_value;
+    logic [47:0] status;
+    logic [15:0] dropped;
+    bit wrong;
+    int cases;
+    int failed;
+    watchdog_ns = 80000.0;
+    delays = '{0.0, 3.0, 8.0, 20.0, 45.0};
+    far0.latency_min = 3.0;
+    far0.latency_max = 10.0;
+    far1.latency_min = 3.0;
+    far1.latency_max = 10.0;
+    bring_up();
+    scoreboard.tally = 1'b1;
+    ring_read(config_value, status);
+    dropped = status[31:16];
+    $display("repeat_fill: fill_dropped reads %0d after bring-up", dropped);
+
+    // every waiting line repeated at each delay, in both modules
+    cases = 0;
+    failed = 0;
+    for (int module_index = 0; module_index < 2; module_index++) begin
+      for (int waiting = 2; waiting <= 3; waiting++) begin
+        for (int repeated = 0; repeated < waiting; repeated++) begin
+          foreach (delays[index]) begin
+            repeat_fill_case(module_index, waiting, repeated, delays[index], dropped, wrong);
+            cases++;
+            if (wrong) failed++;
+          end
+        end
+      end
+      $display("repeat_fill: module %0d done, %0d of %0d cases so far with a waiting line's data replaced",
+               module_index, failed, cases);
+    end
+
+    if (failed > 0)
+      fail($sformatf("repeat_fill: in %0d of %0d cases a repeated fill replaced the data of a line waiting for return credits",
+                     failed, cases));
+    probe_traffic("repeat_fill");
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2151,6 +2295,7 @@ module ameland_d2d_tb;
       "reset_lengths": run_reset_lengths();
       "credits": run_credits();
       "ring": run_ring();
+      "repeat_fill": run_repeat_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

@@ -63,6 +63,13 @@ module d2d_far_end #(
   real   stale_start = 0.0;
   real   stale_gap = 0.0;
 
+  // A repeat, for fault injection, sends the fill of repeat_addr's miss index a second time, with other data,
+  // repeat_delay ns after its second data flit. A far end returns each read once, so the repeat goes out as an
+  // injected fill, which frees no index and stands for no read.
+  bit          repeat_armed = 1'b0;
+  logic [29:0] repeat_addr = '1;
+  real         repeat_delay = 0.0;
+
   // flight on the wires, in link clocks each way
   int           flight_in = 0;
   int           flight_out = 0;
@@ -121,6 +128,10 @@ module d2d_far_end #(
   int      fills_sent = 0;
   realtime fill_sample [bit [29:0]];
   int      credits_sent = 0;
+  int      injected_sent = 0;
+  realtime injected_time = 0.0;
+  logic [511:0] injected_line = '0;
+  realtime repeat_origin = 0.0;
   int      fills_completed_on_init = 0;
   int      fills_cancelled = 0;
   int      init_fill_position = 0;
@@ -180,17 +191,18 @@ module d2d_far_end #(
     rx_flits = 0;
   endtask
 
-  // queue a fill for an index that awaits none
-  task automatic inject_fill(input logic [5:0] index, input logic [29:0] addr);
+  // queue a fill for an index that awaits none, sent from send_at on
+  function automatic void inject_fill(input logic [5:0] index, input logic [29:0] addr, input realtime send_at = 0.0);
     fill_t fill;
     fill.index = index;
     fill.addr = addr;
     fill.data = random_flit() ^ {random_flit(), 256'b0};
-    fill.ready_time = $realtime;
+    fill.ready_time = send_at > $realtime ? send_at : $realtime;
     fill.arrival = $realtime;
     fill.bogus = 1'b1;
+    injected_line = fill.data;
     fills.push_back(fill);
-  endtask
+  endfunction
 
   // send every held fill from a given time on
   task automatic release_fills_at(input realtime release_at);
@@ -434,6 +446,10 @@ module d2d_far_end #(
     chosen = -1;
     ready_count = 0;
     if (hold_fills) return -1;
+
+    // an injected fill that is due goes ahead of the reads' fills
+    foreach (fills[index]) if (fills[index].bogus && fills[index].ready_time <= $realtime) return index;
+
     for (int index = 0; index < fills.size(); index++) begin
       if (fills[index].ready_time <= $realtime) begin
         ready_count++;
@@ -467,6 +483,11 @@ module d2d_far_end #(
       if (!current.bogus) begin
         filled_reads[current.addr].push_back(current.arrival);
         index_busy[current.index] = 1'b0;
+        if (repeat_armed && current.addr == repeat_addr) begin
+          repeat_armed = 1'b0;
+          repeat_origin = $realtime;
+          inject_fill(current.index, current.addr, $realtime + repeat_delay);
+        end
       end
       return current.data[511:256];
     end
@@ -534,7 +555,13 @@ module d2d_far_end #(
       current_beat = 1;
       fill_headers++;
       fill_header_time = $realtime;
-      header_was_fill = 1'b1;
+      if (current.bogus) begin
+        injected_sent++;
+        injected_time = $realtime;
+      end
+
+      // only a read's own fill times a return
+      header_was_fill = !current.bogus;
       header_addr = current.addr;
       if (rx_first >= 0.0 && rx_last < 0.0) rx_flits += 2;
       return {4'h2, current.index, credit, 245'b0};

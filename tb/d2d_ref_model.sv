@@ -65,6 +65,10 @@ module d2d_ref_model (
   // settings
   real max_read_age = 2500.0;
 
+  // A run that counts its failing cases sets tally: a line returned with wrong data is then reported and counted
+  // instead of ending the run, and each returned line is kept by address.
+  bit  tally = 1'b0;
+
   // line contents at acceptance, and the writes not yet known to be applied
   logic [511:0] full_line [bit [29:0]];
   logic [511:0] base_line [bit [29:0]];
@@ -95,6 +99,8 @@ module d2d_ref_model (
   logic [7:0]  beat_tag = '0;
   logic        beat_half = 1'b0;
   logic        beat_error = 1'b0;
+  logic [511:0] beat_line = '0;
+  bit          beat_wrong = 1'b0;
 
   // counters read by the testbench
   longint reads_accepted = 0;
@@ -107,6 +113,8 @@ module d2d_ref_model (
   longint writes_discarded = 0;
   longint down_events = 0;
   longint first_beat_cycle = -1;
+  longint lines_wrong = 0;
+  logic [511:0] returned_line [bit [29:0]];
 
   realtime core_edges [$];
 
@@ -218,6 +226,12 @@ module d2d_ref_model (
     reads_accepted++;
   endfunction
 
+  function automatic void wrong_data(input string reason);
+    if (!tally) fail(reason);
+    $display("scoreboard: %s (at %0.3f ns)", reason, $realtime);
+    beat_wrong = 1'b1;
+  endfunction
+
   // the far end must have sent a fill for this read after it was accepted
   function automatic void claim_fill(input read_t read, input int tag);
     int chosen;
@@ -270,14 +284,16 @@ module d2d_ref_model (
     if (ret_half !== read.half)
       fail($sformatf("tag %0d: first beat is half %0d, the critical half is %0d", ret_tag, ret_half, read.half));
     if (ret_last !== 1'b0) fail($sformatf("tag %0d: ret_last on the first beat", ret_tag));
+    beat_wrong = 1'b0;
+    beat_line[256*ret_half +: 256] = ret_data;
     if (ret_error === 1'b1) begin
       if (!read.error_allowed) fail($sformatf("tag %0d: ret_error without a link-down", ret_tag));
       if (ret_data !== '0) fail($sformatf("tag %0d: error return with data", ret_tag));
     end else begin
       if (ret_error !== 1'b0) fail($sformatf("tag %0d: unknown ret_error", ret_tag));
       if (ret_data !== half_of(read.expected, ret_half))
-        fail($sformatf("tag %0d line %h half %0d: data %h, expected %h", ret_tag, read.addr, ret_half,
-                       ret_data, half_of(read.expected, ret_half)));
+        wrong_data($sformatf("tag %0d line %h half %0d: data %h, expected %h", ret_tag, read.addr, ret_half,
+                             ret_data, half_of(read.expected, ret_half)));
       if (!read.error_allowed) begin
         foreach (reads[tag]) begin
           if (reads[tag].addr == read.addr && reads[tag].seq < read.seq && !reads[tag].error_allowed)
@@ -311,9 +327,12 @@ module d2d_ref_model (
       if (ret_data !== '0) fail($sformatf("tag %0d: error return with data", beat_tag));
       error_returns++;
     end else begin
+      beat_line[256*ret_half +: 256] = ret_data;
       if (ret_data !== half_of(read.expected, ret_half))
-        fail($sformatf("tag %0d line %h half %0d: data %h, expected %h", beat_tag, read.addr, ret_half,
-                       ret_data, half_of(read.expected, ret_half)));
+        wrong_data($sformatf("tag %0d line %h half %0d: data %h, expected %h", beat_tag, read.addr, ret_half,
+                             ret_data, half_of(read.expected, ret_half)));
+      if (beat_wrong) lines_wrong++;
+      if (tally) returned_line[read.addr] = beat_line;
       confirm(read);
     end
     reads.delete(beat_tag);
