@@ -240,11 +240,11 @@ are ordered write first. While valid is 1 and ready is 0, you may change or
 withdraw the request.
 
 rd_ready and wr_ready never depend on rd_valid or wr_valid in the same cycle.
-Each is 1 only while no functional domain is in reset, the link is up (see Link
-initialization), and both modules have free entries of the port's kind for the
-accepted requests that have not reached S2 plus one more, because the module of
-the next request is not known. Ready can therefore fall under load without a
-reset, and a testbench must not expect it in any given cycle.
+Each is 1 only while neither the core nor the link is in reset, the link is up
+(see Link initialization), and both modules have free entries of the port's
+kind for the accepted requests that have not reached S2 plus one more, because
+the module of the next request is not known. Ready can therefore fall under
+load without a reset, and a testbench must not expect it in any given cycle.
 
 The block is built with ENTRIES = 60, so each module holds up to 60 misses and
 60 write-combine lines, with indexes 0 to 59. The module of a request is the
@@ -360,8 +360,8 @@ block adds 64 bits, and the block nearest the host's input is read last.
      - wcb_discarded
      - 0
      - read
-     - write-combine lines discarded by link-down flushes, an upper bound on
-       the lines lost, saturating
+     - write-combine lines discarded by link-down flushes (a core reset is not
+       counted), an upper bound on the lines that link-downs lose, saturating
    * - 31:16
      - fill_dropped
      - 0
@@ -385,7 +385,8 @@ block adds 64 bits, and the block nearest the host's input is read last.
 
 STATUS is cleared only by ring_rst_n. The counters are kept in the ring domain
 and collect events from the core by a four-phase handshake, so a count appears
-in STATUS within 200 ns of its event. Link control copies CFG continuously by a
+in STATUS within 200 ns of its event. A core reset can lose the counts of
+events less than 200 ns before it. Link control copies CFG continuously by a
 four-phase handshake with the ring, which takes up to seven ring cycles. An
 update can just miss one copy, so a new link_enable takes effect within 150 ns
 of the update edge. init_run_length is latched from that copy before each bring-up and holds
@@ -517,13 +518,15 @@ far-end model implements them.
    and an idle header when it has nothing else to send.
 #. From the third INIT of a run at the adapter's TX pins to the first INIT_ACK
    that it causes at the adapter's RX pins, at most 32 link clocks pass, the
-   flight both ways included. In between, the far end sends nothing but the
-   data flits of a fill it had started, so no fill header and no credit.
+   flight both ways included. Once it has received that third INIT, it sends
+   nothing until its INIT_ACK but the data flits of a fill it had started, so
+   no fill header and no credit.
 
 To keep both links at the full rate, the far end must return each fill within
-about 165 ns of the read's header, and each write credit within about 35 ns of
-the flit that follows the write's data. The Ameland-D2D specification, section
-Throughput, derives both.
+155 ns of the read's header, and each write credit within 32 ns of the flit
+that follows the write's data, both counted at the adapter's pins, the flight
+both ways included. The Ameland-D2D specification, section Throughput, derives
+both.
 
 Resets
 ======
@@ -544,8 +547,9 @@ reaches must run while it is asserted.
    * - core_rst_n
      - 24 ns
      - resets the whole adapter but the ring, because it is carried into tx,
-       rx0 and rx1. Requests accepted before it takes effect are dropped
-       without returns or write responses. The return credits go back to 8.
+       rx0 and rx1. Returns and write responses due before the third core
+       edge after the pin falls are still sent, and the requests not answered
+       by then are dropped without them. The return credits go back to 8.
        The link then comes up as after a link reset.
    * - tx_rst_n
      - 24 ns
@@ -564,8 +568,9 @@ down. rd_ready and wr_ready are 0 from the time the core or the link is in
 reset until the link is up again (see Link initialization). The ring ignores
 ring_shift and ring_update and holds ring_out at 0 until the fifth ring_clk
 edge after ring_rst_n rises, and accepts a shift or update at that edge. Events
-that the ring has not yet taken from the core when ring_rst_n is asserted are
-counted after the reset ends.
+that the ring has not yet taken when ring_rst_n is asserted, and those during
+the reset, are counted after it ends, at least 255 of each count (15
+link-downs). More may be lost.
 
 Link down
 =========
@@ -598,10 +603,11 @@ down for both modules. The adapter then works through these steps:
    has been sent. The L2 must therefore keep returning credits while the link
    is down.
 
-At the far end, the writes of a module that were applied form a prefix, in
-acceptance order, of the writes accepted for that module. Each of them was
-applied whole. A read accepted after the link is up again returns the line with
-exactly the writes in that prefix and the writes accepted after the link came
+At the far end, the applied writes to each line form a prefix, in acceptance
+order, of the writes accepted to that line. Each of them was applied whole.
+Across lines there is no such order, since a write can merge into an older open
+line. A read accepted after the link is up again returns the line with exactly
+the writes in that line's prefix and the writes accepted after the link came
 up.
 
 Collisions
