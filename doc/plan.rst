@@ -542,10 +542,11 @@ on that old run and take a credit or a fill for an index that has been
 allocated again. The TX lanes send INIT from the edge after the packers enter
 reset, so when link control sees the tx reader end in reset, INIT has reached
 the pins. The third INIT follows 2 ns later, and the far end must answer it
-within 32 link clocks at the RX pins and send nothing in between but the rest
-of a fill it had started (Ameland-D2D interface specification, section Far
-end). 64 core cycles are 43.4 ns, more than the 34 ns needed, and the unpackers
-leave reset four rx edges after the writer link reset is released.
+within 32 link clocks at the RX pins. Once it has received that INIT, it sends
+nothing until its INIT_ACK but the rest of a fill it had started (Ameland-D2D
+interface specification, section Far end). 64 core cycles are 43.4 ns, more
+than the 34 ns needed, and the unpackers leave reset four rx edges after the
+writer link reset is released.
 
 Link control requests a configuration snapshot continuously by a four-phase
 handshake (request while the acknowledge is low, copy snap_cfg while the
@@ -1038,14 +1039,18 @@ The rest of the path has room. The intake takes one read and one write per core
 cycle, 1.475 lines per ns on each port, against 0.67 lines per ns for the pair.
 A write header also carries two reads, so read requests keep up with the rx
 links. The return bus moves 32 bytes per core cycle, 47.2 GB/s, so it is busy
-90.4% of the cycles at the full rate. The 8 return credits cover that rate as
-long as the L2 returns each credit within 8 core cycles of its beat
-(8 / 0.904 = 8.85 cycles).
+90.4% of the cycles at the full rate (83.3% in the 1.6 GHz grade). A credit
+sampled at the kth core edge after the edge that launched its beat is counted
+at the next edge, and a line that needs it can leave at the edge after that,
+so the 8 credits carry 8 beats every k + 3 cycles. The 8 return credits keep
+the full rate as long as each credit is sampled by the fifth core edge after
+the edge that launched its beat (8 / 8 = 1.0 beats per cycle), or the sixth in
+the 1.6 GHz grade (8 / 9 = 0.889).
 
 By Little's law the entries needed are the rate times the time each entry is
 held. At one line per 3 ns per module, 60 miss entries allow a miss to live
-180 ns from S2 until its fill has been returned. The adapter's own part of that
-life is about 15 ns:
+180 ns from its allocation in S2 until its entry is allocated again. The
+adapter's own part of that life is about 25 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1053,21 +1058,30 @@ life is about 15 ns:
 
    * - Part of a miss's life
      - Time
-   * - S2 to the queue, hand-over and FIFO write
-     - 2 ns
+   * - S2 to the queue, hand-over and FIFO write (3 core cycles)
+     - 2.0 ns
    * - FIFO crossing into tx (3 tx edges), header built and driven to the pins
        (2 tx edges)
-     - 5 ns
-   * - Fill header and two data flits at the pins, to the first beat
+     - 5.0 ns
+   * - Fill header and two data flits at the pins, to the first beat (9 core
+       edges)
      - 6.1 ns
-   * - Second beat and free
-     - 1.4 ns
+   * - Second beat and free, then ready, acceptance and S0 to S2 for the next
+       read (5 core cycles)
+     - 3.4 ns
+   * - Waits at the full rate for the entries that ready keeps free, for FIFO
+       room and a header turn behind the module's writes, and for the return
+       bus
+     - 8.5 ns
 
-The far end must therefore answer a read within about 165 ns at the full rate,
-queueing on its return link included. At ENTRIES = E this becomes
-E x 3 ns less 15 ns. In the same way the 16 write credits of a module cover a
-credit loop of 48 ns at one write per 3 ns, and the far end must return a
-write's credit within about 35 ns of the flit that follows the write's data.
+The far end must therefore answer a read within 155 ns (180 - 25) at the full
+rate, from the read's header at the adapter's TX pins to the fill header at its
+RX pins, so the flight both ways and queueing on the return link are included.
+At ENTRIES = E this becomes E x 3 ns less 25 ns. In the same way the 16 write
+credits of a module cover a credit loop of 48 ns at one write per 3 ns. The
+adapter's part of that loop is about 16 ns, so the far end must return a
+write's credit within 32 ns (48 - 16) of the flit that follows the write's
+data, counted at the adapter's pins.
 
 Sizing
 ======
