@@ -651,6 +651,13 @@ scan twin, because the flops are swapped for scan flops after the floorplan.
 A_macros is 8,134.3 um\ :sup:`2` (34 two-port macros of 8.36 x 28.0 um and 2
 metadata macros of 14.63 x 6.0 um).
 
+The outline was frozen with the RTL at the box that this gave the netlists of
+releases 1.0 and 1.1, 217.62 x 217.62 um, and the floorplan keeps it, because
+the pins and the bump order are placed on it. It prints the box that 63%
+would give the current netlist and the share of the L that cells, taps and
+macros fill (63.4% with the unpacker's awaited flags, for which 63% would
+need 218.70 um).
+
 With the synthesized netlist of flow run 19, A_cells is 13,395.9 um\ :sup:`2`
 with the scan twins counted, which gives a box of 217.08 x 217.08 um and an L
 core of 34,409.7 um\ :sup:`2`, at 63.0% after the floorplan. After placement

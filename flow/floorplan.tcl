@@ -44,7 +44,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size the square bounding box so that cells, taps and macros fill the L to the target
+# size the square bounding box so that cells, taps and macros fill the L to the target, for the record; the
+# outline itself stays as it was frozen with the RTL, since the pins and the bump order hang on it
 set tap_master   [$db findMaster $::env(FP_TAP_CELL)]
 set tap_area     [master_area $tap_master]
 set target       $::env(FP_UTILIZATION)
@@ -60,13 +61,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set rows   [expr {int(($side - 2 * $margin) / $row_height)}]
     set taps   [expr {int($rows * (2 + ($side - 2 * $margin) * 0.75 / (2 * $tap_distance)))}]
 }
+set sized  $side
+set side   $::env(FP_OUTLINE_SIDE)
+set rows   [expr {int(($side - 2 * $margin) / $row_height)}]
+set taps   [expr {int($rows * (2 + ($side - 2 * $margin) * 0.75 / (2 * $tap_distance)))}]
 set width  $side
 set height $side
 set half_w [expr {$width / 2}]
 set half_h [expr {$height / 2}]
 set l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $half_w * $half_h}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, box %.3f x %.3f um, L core %.1f um2" \
-    $cell_area $macro_area $width $height $l_area]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, box %.3f x %.3f um (%.0f%% would size it at %.3f um), L core %.1f um2" \
+    $cell_area $macro_area $width $height [expr {100 * $target}] $sized $l_area]
+puts [format "floorplan: cells, about %d taps and macros fill %.1f%% of the L core" \
+    $taps [expr {100 * ($cell_area + $macro_area + $taps * $tap_area) / $l_area}]]
 
 # cut the south-east quarter out of the die and the core for the PHY
 set die  [list 0 0 $half_w 0 $half_w $half_h $width $half_h $width $height 0 $height]
