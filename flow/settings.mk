@@ -50,9 +50,10 @@ FP_MACROS_MASK1 ?= ^link\[1\]\.u_wcb\.u_mask_ram
 FP_MACROS_RB1   ?= ^link\[1\]\.u_return_buffer\.data
 FP_MACROS_META1 ?= ^link\[1\]\.u_miss\.
 
-# floorplan: each module's toggles, synchronizers and pick registers fenced beside its return buffer
-FP_FENCE_SYNC0   ?= ^(link\[0\]\.u_unpacker\.fill_toggle|u_return\.part\[0\])
-FP_FENCE_SYNC1   ?= ^(link\[1\]\.u_unpacker\.fill_toggle|u_return\.part\[1\])
+# floorplan: each module's toggles, synchronizers and pick registers fenced beside its return buffer; the awaited flags,
+# which only feed the unpacker, stay outside
+FP_FENCE_SYNC0   ?= ^(link\[0\]\.u_unpacker\.fill_toggle|u_return\.part\[0\]\.(?!awaited_flags))
+FP_FENCE_SYNC1   ?= ^(link\[1\]\.u_unpacker\.fill_toggle|u_return\.part\[1\]\.(?!awaited_flags))
 FP_FENCE_DENSITY := 0.5
 
 # floorplan: pins
