@@ -106,7 +106,7 @@ $(CTS_OUT): $(CTS_DIR)/inputs.md5
 	    $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	STAGE_INPUT=$(CTS_OUT) STAGE_DIR=$(CTS_DIR) \
 	    $(PNR_RUN) flow/shift_hold.tcl > $(CTS_DIR)/shift_hold.log 2>&1 || { tail -20 $(CTS_DIR)/shift_hold.log; exit 1; }
-	@grep -E '^hold:' $(CTS_DIR)/shift_hold.log
+	@grep -E '^(shift clock|hold):' $(CTS_DIR)/shift_hold.log
 	@grep -E '^cts:' $(CTS_DIR)/cts.log
 	@cat $(CTS_DIR)/$(DESIGN).clocks.txt $(CTS_DIR)/$(DESIGN).timing.txt
 

@@ -391,6 +391,13 @@ crosses between clock domains only through a lockup latch. ASAP7's scan flops
 have no asynchronous reset, so functional registers use synchronous resets and
 only the first two stages of each reset synchronizer reset asynchronously.
 
+scan_clk enters on the north edge, beside the core's and the ring's muxes,
+and reaches the muxes of tx, rx0 and rx1 at the notch over repeaters that the
+placement inserts. The functional mode does not time that net, so the tree
+stage gives each of these repeaters the strongest inverter or buffer of its
+kind, which keeps the link domains' registers within about 150 ps of the
+core's in the shift mode, and the shift hold repair pads what remains.
+
 Resets
 ======
 
