@@ -662,8 +662,8 @@ The outline was frozen with the RTL at the box that this gave the netlists of
 releases 1.0 and 1.1, 217.62 x 217.62 um, and the floorplan keeps it, because
 the pins and the bump order are placed on it. It prints the box that 63%
 would give the current netlist and the share of the L that cells, taps and
-macros fill (63.4% with the unpacker's awaited flags, for which 63% would
-need 218.70 um).
+macros fill (63.4% at 1.475 GHz and 63.5% at 1.6 GHz with the unpacker's
+awaited flags, for which 63% would need 218.70 um).
 
 With the synthesized netlist of flow run 19, A_cells is 13,395.9 um\ :sup:`2`
 with the scan twins counted, which gives a box of 217.08 x 217.08 um and an L
@@ -786,6 +786,22 @@ drop at the macro columns from 1.7% to 1.1%. A metadata macro is only 6 um
 tall, so the core's M6 crosses it once a rail, and it gets M6 straps of its
 own at 2.7 um. The supply straps take 10.4% of the M5 tracks over the L (25%
 over the macros), 12.7% of M6 and 11.1% of M7.
+
+Rows stop at the macros' halos and at the core's edges, and the rail beyond
+the last M5 strap of its net is fed from one side only. A cell there sees the
+current of the whole stub on the way to its strap, so such a stub drops about
+four times as much as a stretch of the same length between two straps, and a
+clock buffer near the end of a 5.1 um stub set the worst drop of the block
+(run ir-4). The power-grid stage therefore gives every rail end that lies more
+than 1.35 um beyond the last strap of either rail a pair of its own, 0.1 um
+inside the end and at least 0.3 um from the regular straps. At the end of a
+1.35 um stub a cell sees the same rail resistance as one midway between two
+straps 5.4 um apart. Each added pair is kept only along the rows whose ends it
+serves, and half an M6 pitch beyond, so that it does not crowd the rows that
+it would otherwise cross. The stage then checks every rail of the built grid
+and fails where a stub is still longer than 1.35 um or where a piece of an
+added pair has no via to M6. Twelve pairs are added, and the longest stub is
+1.03 um.
 
 The die grid crosses the block with straps of its own that run east to west,
 one per rail every 12 um, the VSS straps halfway between the VDD straps, and

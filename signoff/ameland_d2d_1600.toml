@@ -23,3 +23,9 @@ vars = { CORE_GRADE = "1600" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ameland_d2d_shift.sdc"]
+
+# the block's share of the static drop per rail: of the requirements' 3%, the die grid takes 1%
+# (specification, section Power grid)
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
