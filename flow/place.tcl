@@ -49,14 +49,41 @@ set half_w  [expr {([$die xMin] + [$die xMax]) / 2}]
 set half_h  [expr {([$die yMin] + [$die yMax]) / 2}]
 set inset   [expr {round(($::env(FP_CORE_MARGIN) + $::env(PLACE_LANE_INSET)) * $dbu)}]
 set lane_cells {}
+set rx_ports 0
+set unbuffered 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^rx([01])_data\[} [$bterm getName] -> module]} {
         continue
     }
+    incr rx_ports
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach iterm [[inner_net [$bterm getName]] getITerms] {
+
+    # take off the buffers that the timing-driven placement put between the port buffer and a register that it
+    # had pulled away, so that the register's D pin hangs on the port buffer again
+    set inner [inner_net [$bterm getName]]
+    set buffer {}
+    while {$buffer ne "NULL"} {
+        set buffer NULL
+        foreach iterm [$inner getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+                break
+            }
+        }
+        if {$buffer ne "NULL"} {
+            set outer [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            foreach load [$outer getITerms] {
+                $load disconnect
+                $load connect $inner
+            }
+            odb::dbNet_destroy $outer
+            incr unbuffered
+        }
+    }
+    foreach iterm [$inner getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
             continue
@@ -74,7 +101,10 @@ detailed_placement
 foreach inst $lane_cells {
     $inst setPlacementStatus FIRM
 }
-puts "place: [llength $lane_cells] rx capture registers held beside their pins"
+puts "place: [llength $lane_cells] rx capture registers held beside their pins, $unbuffered buffers before them taken off"
+if {[llength $lane_cells] != $rx_ports} {
+    error "place: $rx_ports rx data ports but [llength $lane_cells] capture registers held beside them"
+}
 source $::env(FLOW_DIR)/lane_place.tcl
 
 # repair slew, load and fanout, then setup at both corners, once the lanes are held, so that no repair buffers a
