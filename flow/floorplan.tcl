@@ -262,7 +262,7 @@ source $::env(FLOW_DIR)/scan_replace.tcl
 # fence each module's fill-done toggles with their synchronizers and the pick registers beside its return buffer,
 # so that the rx tree's reach and the toggles' route to the synchronizers stay short; the fence holds registers
 # alone at half density, and the pick logic settles round it
-proc fence {region pattern x0 x1 y0} {
+proc fence {region pattern x0 x1 y0 {strip 0.0}} {
     set members {}
     set area 0.0
     foreach inst [$::block getInsts] {
@@ -277,6 +277,22 @@ proc fence {region pattern x0 x1 y0} {
     }
     set rise [expr {ceil($area / $::env(FP_FENCE_DENSITY) / ($x1 - $x0) / $::row_height) * $::row_height}]
     set y1 [expr {$y0 + $rise}]
+
+    # keep cells out of a strip along the west edge, up to the first fixed cell in it
+    if {$strip > 0} {
+        set top [expr {round($y1 * $::dbu)}]
+        foreach inst [$::block getInsts] {
+            set box [$inst getBBox]
+            if {[$inst isFixed] && [$box xMax] > round($x0 * $::dbu) && [$box xMin] < round(($x0 + $strip) * $::dbu) &&
+                [$box yMax] > round($y0 * $::dbu) && [$box yMin] < $top} {
+                set top [$box yMin]
+            }
+        }
+        odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+            [expr {round(($x0 + $strip) * $::dbu)}] $top
+        puts [format "floorplan: fence %s keeps a strip of %.1f um free of cells along its west edge, %.1f um tall" \
+            $region $strip [expr {($top - round($y0 * $::dbu)) / double($::dbu)}]]
+    }
     set guide [odb::dbRegion_create $::block $region]
     $guide setRegionType EXCLUSIVE
     odb::dbBox_create $guide [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
@@ -294,7 +310,9 @@ fence sync0 $::env(FP_FENCE_SYNC0) [expr {$rb0_west - $halo - $channel}] [expr {
 
 # module 1's fence stands on the corner side of the return buffer, between the metadata macro and the first column,
 # because its pick logic talks to the corner quarter, and nets from between the column pairs would cross macro
-# columns on M6 alone
-fence sync1 $::env(FP_FENCE_SYNC1) [expr {$half_w - $channel}] [expr {$half_w - $halo}] $base1
+# columns on M6 alone. The core's M5 pair 0.4 um inside its west edge stands in a strip kept free of cells, so that
+# the wires into the fence cross the pair's via stacks with no pins to reach beside them
+fence sync1 $::env(FP_FENCE_SYNC1) [expr {$half_w - $channel}] [expr {$half_w - $halo}] $base1 \
+    $::env(FP_FENCE_SYNC1_STRIP)
 
 write_checkpoint_files
