@@ -47,6 +47,84 @@ global_route -end_incremental
 detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1
 puts $summary "nets rerouted: $touched"
 
+# route the nets of the markers that are left away from the notch once more, their wires taken off first, since a
+# detailed route on a routed block can stall on a few shorts that a fresh route of the nets clears; the markers
+# at the notch pins name an obstruction and no second net, and no wire mends them
+proc marked_nets {report} {
+    set nets {}
+    set handle [open $report]
+    set sources ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1] ||
+            [string match *obstruction* $sources]} {
+            continue
+        }
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$name ni {VDD VSS}} {
+                dict lappend nets $name [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    close $handle
+    return $nets
+}
+
+# add the signal nets of the cells within reach of the markers, a micron more each round, so that the router can
+# move the wires around them as well
+proc nets_near {markers reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    dict for {name places} $markers {
+        foreach place $places {
+            lassign $place x0 y0 x1 y1
+            lappend boxes [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+                [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+        }
+    }
+    set nets [dict keys $markers]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach near $boxes {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    lappend nets [$net getName]
+                }
+            }
+            break
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set markers [marked_nets $out.drc.rpt]
+    if {[dict size $markers] == 0} {
+        break
+    }
+    set names [nets_near $markers $round]
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1
+    puts $summary "round $round: [dict size $markers] nets of markers away from the notch, [llength $names] nets within\
+        $round um of them routed again"
+}
+puts $summary "nets of markers away from the notch after the ECO: [dict size [marked_nets $out.drc.rpt]]"
+
 # fill the rows again and tie the new cells to the supply
 filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect
