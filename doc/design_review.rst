@@ -8,7 +8,8 @@ architecture, S1 to S4 from a second review of the decisions added to it,
 T1 to T3 from a review of the clock gates added before every macro port, and
 G1 to G5 from a review of the plan for the 1.6 GHz grade, which looked for what
 breaks or is judged wrongly when core_clk moves from 677.9 to 625.0 ps while
-the other clocks and the testbench stay.
+the other clocks and the testbench stay, and U1 to U4 from a review of the
+unpacker's awaited flags, which keep a dropped fill out of the return buffer.
 Every fix is in the Ameland-D2D specification or the Ameland-D2D interface
 specification, and none of them eases a requirement. The runs are those of the
 specification's Verification plan, and a result names the first fault that a
@@ -271,3 +272,44 @@ failing run met.
        sign-off configuration.
      - resets and random at 624.97 ps
      - pass in run fn1600
+   * - U1
+     - A repeated fill for an index whose line waits for return credits: the
+       unpacker wrote it before the core judged it, and the waiting read
+       returned the repeat's data with ret_error 0.
+     - major
+     - The unpacker writes a fill only where the core awaits it, and still
+       flips the toggle for every fill.
+     - repeat_fill
+     - repeat_fill failed 30 of 50 cases on release 1.1's RTL and passes on
+       the fix at both grades (run fill1)
+   * - U2
+     - A fill repeated after its index was returned and handed over to a new
+       read reaches the core while the index awaits the new read's fill, so it
+       is accepted, and the new read returns the repeat's data or the row's
+       earlier contents.
+     - minor
+     - None possible inside the adapter, since a header names only the index.
+       The interface specification's Collisions table gives the outcome, and
+       far-end rule 4 forbids the repeat.
+     - none
+     - not tested
+   * - U3
+     - The link model takes synchronizer delays as free interleavings, so a
+       model with the flags would let a read's fill arrive before its flag
+       crossed and be refused while the core accepts it.
+     - minor
+     - The specification gives the bound (the flag is held in the rx clock
+       within about 2.7 ns of the hand-over, the header needs at least four
+       tx edges, at least 1.7 ns to spare), and the link model's description
+       says that it leaves the flags out.
+     - latency (80 quiet fills at random rx phases and one lone fill at every
+       index), with every return's data checked
+     - latency passes at both grades; the bound itself is not proved
+   * - U4
+     - With the flags and synchronizers the frozen outline is filled to
+       63.4% (63.5% at 1.6 GHz), and 63% would need a box of 218.70 um.
+     - minor
+     - None: the outline and its pins are frozen, and a larger box breaks the
+       outline goal. The README lists the figure.
+     - make checks (utilization at most 70% placed)
+     - 66.3% and 66.6% placed, checks pass

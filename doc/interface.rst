@@ -660,7 +660,13 @@ returns, not the flits.
        before its close.
    * - A fill for an index that awaits no fill
      - It is dropped and counted in STATUS fill_dropped, and nothing is
-       returned.
+       returned. Its data is not written, so a line that waits in the return
+       buffer keeps its data.
+   * - A fill repeated after its index was returned and handed over to a new
+       read (far-end rule 4 forbids it)
+     - It is taken as the new read's fill, which then returns the repeat's
+       data or the row's earlier contents, and the new read's own fill is
+       dropped and counted.
    * - A link-down with requests in S0 to S2
      - They complete into the tables. Their writes are acknowledged and then
        discarded with the other unsent lines, and their reads return with

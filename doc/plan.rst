@@ -323,16 +323,24 @@ line stays in the macro output registers until its second beat. The bus
 alternates between the modules when both have a line staged, and a module can
 pick again in the cycle of its second beat, so lines follow back to back.
 
-The unpacker writes only the fills that the core will accept. The return engine
-registers the awaited flag (valid, sent and not got) of every index, and each
-unpacker takes its module's flags through two-flop synchronizers. A fill header
-is written if the flag of its index is set and no fill has written that row
-since the flag rose, and the row stays held until the flag falls. A read's flag
-rises one core cycle after its hand-over and crosses within about 3 ns, while
-its header alone takes 5 ns to reach the pins. Every other fill, repeated or
-stale, still flips its toggle and is dropped and counted by the core, and a
-line that waits for return credits keeps its data. The toggle timing, and with
-it every cycle count at the ports, is the same for written and unwritten fills.
+The unpacker writes a fill only into the row of a miss that the core awaits.
+The return engine registers the awaited flag (valid, sent and not got) of
+every index, and each unpacker takes its module's flags through two-flop
+synchronizers. A fill header is written if the flag of its index is set and no
+fill has written that row since the flag rose, and the row stays held until
+the flag falls. A read's flag rises one core cycle after its hand-over and is
+held by the second synchronizer stage within about 2.7 ns, while the read's
+header takes at least four tx edges to leave the packer and its fill comes
+back no sooner, which leaves at least 1.7 ns. After a fill the flag stays low
+for at least six core cycles (free, allocation and hand-over of the next
+read), so the rx side always sees it fall. Every other fill that arrives
+before its index is handed over again, repeated or stale, still flips its
+toggle and is dropped and counted by the core, and a line that waits for
+return credits keeps its data. A fill repeated after its index has been
+handed over to a new read cannot be told from that read's fill, since a header
+names only the index (interface specification, section Collisions). The
+toggle timing, and with it every cycle count at the ports, is the same for
+written and unwritten fills.
 
 Clocks and modes
 ================
@@ -1162,7 +1170,10 @@ The link model holds the messages of one module between the adapter and the far
 end. The adapter side has the send queues and their waits, the FIFO, write
 credits, miss index reuse, the packer with INIT runs, the unpacker with
 INIT_ACK runs and framing, the return buffer rows, the fill-done toggles and
-the link-down flush with its error returns. The far end applies entries in send
+the link-down flush with its error returns. It leaves out the unpacker's
+awaited flags and writes every fill, so it takes the flags' crossing as done
+before the read's header can leave the packer (see Hand-over and returns). The
+far end applies entries in send
 order, commits a write only when a header other than INIT follows its data,
 holds a read that follows a write in one header until the write commits,
 cancels reads and fills on INIT, answers with an INIT_ACK run and returns write

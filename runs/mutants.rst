@@ -173,9 +173,12 @@ Four survivors remain, for the reasons in the table above:
   and the FIFO's core end is held by the writer link reset from the second
   reset edge until long after the core reset ends.
 * 9 releases module 1's fill-done toggles one rx edge early. The toggles start
-  from 0 either way and flip only through the unpacker's write enable, which
-  the rx link reset holds for more than 40 ns longer, even after a core reset
-  shorter than its minimum.
+  from 0 either way and flip only in the unpacker's write slot, which the rx
+  link reset holds for more than 40 ns longer, even after a core reset
+  shorter than its minimum. The same reset clears the unpacker's record of
+  written rows, which also starts from 0 and is set only at a fill header.
+  Run mut1475 of the unpacker fix drew the same survivors (27 of 30, 19 of
+  20, and mutant 105 proved equivalent).
 * 100 drops snap_ack in ring reset while the request is still high, which
   breaks the four-phase order inside the block. Link control has copied the
   snapshot within about 3 ns of the acknowledge, and within the 80 ns minimum
