@@ -349,3 +349,143 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 23,848
      - files of commit 0c25a5f at GRADE=1600, same checkout, side by side with run 32 at 8 threads each; the synthesis netlist, the route DEF and the final DEF equal run 1600-3's (md5 equal)
+   * - 33a
+     - 2026-12-26 07:06
+     - final (1.475 GHz)
+     - +9.7 (extracted, after the ECO)
+     - 0
+     - +13.6 (core, FF)
+     - 0
+     - 2,159 (95 away from the notch)
+     - 24,130
+     - files of commit 2a98e2e (the unpacker fix) with the flow of release 1.1: the floorplan sized the box at 218.70 um for the larger netlist, 95 markers between module 1's notch pins and the VSS straps above them (``runs/ir4.rst``)
+   * - 33b
+     - 2026-12-26 07:31
+     - detailed route (stopped)
+     -  
+     -  
+     -  
+     - 0
+     - 10 to 60, oscillating
+     -  
+     - outline frozen at 217.62 um, M5 pairs added at the rail ends over the full core height: markers at the west edge of module 1's synchronizer fence, which a pair crossed
+   * - 33c
+     - 2026-12-26 07:48
+     - detailed route (stopped)
+     -  
+     -  
+     -  
+     - 0
+     - about 30, oscillating
+     -  
+     - pairs trimmed to the rows that they serve; the markers stayed at the fence's west edge, and the fence held 689 registers with the awaited flags
+   * - 33d
+     - 2026-12-26 07:58
+     - final (1.475 GHz)
+     - +15.1 (extracted, after the ECO)
+     - 0
+     - +8.7 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - awaited flags out of the fences: the route closed, but the shift mode missed hold by 24.5 ps after the ECO on three paths from the core into tx (scan_clk reached the link domains' muxes 330 ps after the core's over two INVx1 and a BUFx4)
+   * - 33e
+     - 2026-12-26 08:15
+     - final (1.475 GHz)
+     - +15.9 (extracted, after the ECO)
+     - 0
+     - +3.6 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - scan_clk's repeaters to the root muxes given INVx8 and BUFx12f: shift hold +5.4 ps after the ECO; the lane table put module 1's rx lane 15 at 194 ps of skew (six capture registers not held at their pins); sign-off's drop analysis 0.873% and 0.895% (``runs/ir4.rst``)
+   * - 1600-5e
+     - 2026-12-26 08:13
+     - final (1.6 GHz)
+     - +7.0 (extracted, after the ECO)
+     - 0
+     - +15.0 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - the same files at GRADE=1600; sign-off's drop analysis 0.875% and 0.896%
+   * - 33f
+     - 2026-12-26 08:41
+     - final (1.475 GHz)
+     - +20.1 (extracted, after the ECO)
+     - 0
+     - +9.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - every rx capture register held at its pin, 6 buffers before them taken off; every lane inside, skew at most 9.7 ps
+   * - 1600-5f
+     - 2026-12-26 08:52
+     - final (1.6 GHz)
+     -  
+     - 0
+     -  
+     - 0
+     - 2,068 (4 away from the notch)
+     -  
+     - the same at GRADE=1600: the route stage left 6 markers at the west edge of module 1's synchronizer fence, and the ECO's detailed route 4
+   * - 1600-5g
+     - 2026-12-26 09:45
+     - eco (stopped)
+     -  
+     - 0
+     -  
+     - 0
+     - 2,066 to 2,068
+     -  
+     - the ECO routed the nets at the markers again: two rounds on the marked nets alone left 2, and a round with the nets of the cells within 1 um stalled at 2 to 4 for 12 minutes
+   * - 33i, 1600-5i
+     - 2026-12-26 09:58
+     - final (both grades)
+     - +6.9 and -11.7 (extracted, after the ECO)
+     - 0
+     - +14.9 and +10.4
+     - 0
+     - 2,064 (all at notch pins)
+     -  
+     - a soft blockage of 1 um at the west edge of module 1's fence, the fence moved 1 um east: routes closed, but 130 cells stood in the strip and the 1.6 GHz grade missed setup
+   * - 33j
+     - 2026-12-26 10:07
+     - final (1.475 GHz)
+     - +5.2 (extracted, after the ECO)
+     - 0
+     - +10.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,107
+     - a hard blockage over the fence's west 1 um up to the first fixed cell (27.1 um), the fence unchanged: no ECO round needed; shift hold +9.4 ps
+   * - 1600-5j
+     - 2026-12-26 10:05
+     - final (1.6 GHz)
+     - +1.4 (extracted, after the ECO)
+     - 0
+     - +14.4 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,416
+     - the same at GRADE=1600: no ECO round needed; shift hold +10.0 ps; the setup ECO gave 32 cells a faster threshold voltage
+   * - 33
+     - 2026-12-26 10:17
+     - final (1.475 GHz)
+     - +5.2 (extracted, after the ECO)
+     - 0
+     - +10.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,107
+     - files of commit 6366492 in a clean checkout with an empty build folder, for release 1.2; the route and final DEFs equal run 33j's (md5 equal); every lane inside (setup at least 70.5 ps, hold 99.7 ps, skew at most 14.1 ps)
+   * - 1600-5
+     - 2026-12-26 10:16
+     - final (1.6 GHz)
+     - +1.4 (extracted, after the ECO)
+     - 0
+     - +14.4 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,416
+     - files of commit 6366492 at GRADE=1600, same checkout, side by side with run 33 at 8 threads each; the route and final DEFs equal run 1600-5j's; every lane inside (setup at least 72.5 ps, hold 75.0 ps, skew at most 25.7 ps)

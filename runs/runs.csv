@@ -45,3 +45,22 @@ flow-32,0c25a5f,final,6.52,0,12.19,0,2064,23757,"1.475 GHz grade for release 1.1
 flow-1600-4,0c25a5f,final,1.48,0,8.60,0,2064,23848,"1.6 GHz grade for release 1.1, same checkout; synthesis, route and final DEF equal flow-1600-3's"
 rel11-1475,0c25a5f,make signoff SIGNOFF_FLAGS=--release (clean checkout),12.8,,12.3,0,2064,,"on flow-32: SIGNOFF PASS ameland_d2d, 29 passed; core port skew 29.4 ps at SS against 33.9; clock-pin slew 50.1 ps at TT; record 22 of 22; own checks pass"
 rel11-1600,0c25a5f,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),4.8,,6.3,0,2064,,"on flow-1600-4: SIGNOFF PASS ameland_d2d_1600, 29 passed; clock-pin slew 49.1 ps at TT, core port skew 10.9 ps at SS; record 22 of 22; own checks pass"
+flow-33a,2a98e2e,final,9.66,0,13.56,0,2159,24130,"unpacker fix with release 1.1's flow: the floorplan sized the box at 218.70 um; 95 router markers between module 1's notch pins and VSS straps"
+ir-4,5fdefed,sign-off --only power ir (1.475 GHz),,,,,,,"flow runs 28 and 32 rebuilt: 1.4389% and 2.3709% on VDD with the same grid; worst points at rail ends up to 5.1 um beyond their last M5 strap"
+flow-33b,working tree after 9d20543,route (stopped),,,,0,,,"frozen outline, full-height rail-end pairs: 10 to 60 markers at the west edge of module 1's fence"
+flow-33c,working tree after 9d20543,route (stopped),,,,0,,,"pairs trimmed to their rows; about 30 markers at the fence's west edge, the fence holding the awaited flags"
+flow-33d,working tree after 9d20543,final,15.06,0,8.68,0,2064,,"awaited flags out of the fences; shift hold -24.5 ps after the ECO (scan_clk 330 ps late at the link domains' muxes)"
+flow-33e,working tree after 9d20543,final,15.93,0,3.64,0,2064,,"scan_clk repeaters strongest: shift hold +5.4 ps; module 1 rx lane 15 at 194 ps of skew; sign-off drop 0.873% and 0.895%"
+flow-1600-5e,working tree after 9d20543,final,7.01,0,15.02,0,2064,,"the same at 1.6 GHz; sign-off drop 0.875% and 0.896%"
+flow-33f,96ab4e9,final,20.13,0,9.92,0,2064,,"every rx capture register held at its pin; every lane inside, skew at most 9.7 ps"
+flow-1600-5f,96ab4e9,eco,,,,0,2068,,"the route stage left 6 markers at the west edge of module 1's fence and the ECO 4"
+flow-1600-5g,working tree after 96ab4e9,eco (stopped),,,,0,2066,,"the ECO routed the marked nets again: 4 to 2 in two rounds, then stalled"
+flow-33i,working tree after 96ab4e9,final,6.94,0,14.87,0,2064,,"soft blockage at the fence's west edge, fence moved 1 um east; 130 cells in the strip"
+flow-1600-5i,working tree after 96ab4e9,final,-11.66,,10.44,0,2064,,"the same at 1.6 GHz: setup missed after the ECO"
+flow-33j,working tree after 96ab4e9,final,5.15,0,10.85,0,2064,24107,"hard blockage over the fence's west 1 um: no ECO round needed; shift hold +9.4 ps"
+flow-1600-5j,working tree after 96ab4e9,final,1.41,0,14.35,0,2064,24416,"the same at 1.6 GHz; shift hold +10.0 ps"
+flow-33,6366492,final,5.15,0,10.85,0,2064,24107,"clean clone and empty build folder; route and final DEF equal flow-33j's"
+flow-1600-5,6366492,final,1.41,0,14.35,0,2064,24416,"same checkout at GRADE=1600; route and final DEF equal flow-1600-5j's"
+rec12-1475,6366492,"sign-off --only bench,size,placement,routing,power,slack --record (1.475 GHz)",19.1,,10.2,0,2064,,"on flow-33: 6 passed; figures renewed in runs/signoff.csv"
+rec12-1600,6366492,"sign-off --only bench,size,placement,routing,power,slack --record (1.6 GHz)",10.2,,12.8,0,2064,,"on flow-1600-5: 6 passed; figures renewed"
+mut1475,6366492,"sign-off --only coverage,mutants (1.475 GHz)",,,,,,,"lines 100%, branches 97.9%; mutants 27 of 30 and 19 of 20, the same survivors 0, 2, 9 and 100, and 105 proved equivalent"
