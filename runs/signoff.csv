@@ -29,7 +29,7 @@ ameland_d2d_1600,bench_tx_gbyte_per_s,42.667
 ameland_d2d_1600,cell_area_um2,16094.1
 ameland_d2d_1600,core_area_um2,46423
 ameland_d2d_1600,die_area_um2,47358.5
-ameland_d2d_1600,excepted_endpoints,7524
+ameland_d2d_1600,excepted_endpoints,7910
 ameland_d2d_1600,exceptions,35
 ameland_d2d_1600,hold_slack_ns,0.009809
 ameland_d2d_1600,max_delays_ns,16.625
@@ -37,5 +37,5 @@ ameland_d2d_1600,period_ns,0.625
 ameland_d2d_1600,power_mw,229.298
 ameland_d2d_1600,setup_slack_ns,0.010232
 ameland_d2d_1600,synth_cells,86679
-ameland_d2d_1600,timed_endpoints,87092
+ameland_d2d_1600,timed_endpoints,88876
 ameland_d2d_1600,wire_length_um,1.16178e+06
