@@ -64,3 +64,8 @@ flow-1600-5,6366492,final,1.41,0,14.35,0,2064,24416,"same checkout at GRADE=1600
 rec12-1475,6366492,"sign-off --only bench,size,placement,routing,power,slack --record (1.475 GHz)",19.1,,10.2,0,2064,,"on flow-33: 6 passed; figures renewed in runs/signoff.csv"
 rec12-1600,6366492,"sign-off --only bench,size,placement,routing,power,slack --record (1.6 GHz)",10.2,,12.8,0,2064,,"on flow-1600-5: 6 passed; figures renewed"
 mut1475,6366492,"sign-off --only coverage,mutants (1.475 GHz)",,,,,,,"lines 100%, branches 97.9%; mutants 27 of 30 and 19 of 20, the same survivors 0, 2, 9 and 100, and 105 proved equivalent"
+rel12a-1475,cbbe1f6,make signoff SIGNOFF_FLAGS=--release (clean checkout),19.1,,10.2,0,2064,,"on flow-33: SIGNOFF FAIL, 28 passed, record failed on excepted_endpoints 7910 against 7524 and timed_endpoints 88876 against 87036; own checks pass"
+rec13-1475,cbbe1f6,"sign-off --only exceptions,constrained --record (1.475 GHz)",,,,,,,"on flow-33: both pass; the two audit figures renewed (commit 7506f34)"
+rel12a-1600,cbbe1f6,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),10.2,,12.8,0,2064,,"on flow-1600-5: stopped during the timing audits at 12:00; every ended check passed but drc, one marker of V1.S.2 at (161.69, 198.62) on two V1 cuts of clknet_leaf_261__021483_"
+rec13-1600,cbbe1f6,"sign-off --only exceptions,constrained --record (1.6 GHz)",,,,,,,"on flow-1600-5: both pass; the two audit figures renewed (commit df68ea3)"
+rel12-1475,7506f34,make signoff SIGNOFF_FLAGS=--release (clean checkout),19.1,,10.2,0,2064,,"on flow-33: SIGNOFF PASS ameland_d2d, 29 passed, record 22 of 22; drop 0.873% and 0.894%; core port skew 21.0 ps at SS; clock-pin slew 45.1 ps at TT; own checks pass"
