@@ -523,10 +523,10 @@ far-end model implements them.
    no fill header and no credit.
 
 To keep both links at the full rate, the far end must return each fill within
-155 ns of the read's header, and each write credit within 32 ns of the flit
-that follows the write's data, both counted at the adapter's pins, the flight
-both ways included. The Ameland-D2D specification, section Throughput, derives
-both.
+155 ns of the read's header, not counting its wait behind other fills on the
+return link, and each write credit within 32 ns of the flit that follows the
+write's data, both counted at the adapter's pins, the flight both ways
+included. The Ameland-D2D specification, section Throughput, derives both.
 
 Resets
 ======
@@ -547,10 +547,11 @@ reaches must run while it is asserted.
    * - core_rst_n
      - 24 ns
      - resets the whole adapter but the ring, because it is carried into tx,
-       rx0 and rx1. Returns and write responses due before the third core
-       edge after the pin falls are still sent, and the requests not answered
-       by then are dropped without them. The return credits go back to 8.
-       The link then comes up as after a link reset.
+       rx0 and rx1. The L2 still samples returns and write responses at the
+       first three core edges after the pin falls, where a return can end after
+       its first beat, and none from the fourth. The requests not answered by
+       then are dropped. The return credits go back to 8. The link then comes
+       up as after a link reset.
    * - tx_rst_n
      - 24 ns
      - takes the link of both modules down (see Link down)

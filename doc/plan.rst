@@ -1114,12 +1114,13 @@ adapter's own part of that life is about 25 ns:
 
 The far end must therefore answer a read within 155 ns (180 - 25) at the full
 rate, from the read's header at the adapter's TX pins to the fill header at its
-RX pins, so the flight both ways and queueing on the return link are included.
-At ENTRIES = E this becomes E x 3 ns less 25 ns. In the same way the 16 write
-credits of a module cover a credit loop of 48 ns at one write per 3 ns. The
-adapter's part of that loop is about 16 ns, so the far end must return a
-write's credit within 32 ns (48 - 16) of the flit that follows the write's
-data, counted at the adapter's pins.
+RX pins, the flight both ways included. At the full rate every entry is in use,
+so fills also wait behind each other on the return link, and the budget leaves
+that wait out. At ENTRIES = E this becomes E x 3 ns less 25 ns. In the same way
+the 16 write credits of a module cover a credit loop of 48 ns at one write per
+3 ns. The adapter's part of that loop is about 16 ns, so the far end must
+return a write's credit within 32 ns (48 - 16) of the flit that follows the
+write's data, counted at the adapter's pins.
 
 Sizing
 ======
@@ -1407,8 +1408,9 @@ Every run also checks these rules throughout:
 * Each write response comes at edge k+4 with its tag, in order.
 * No ready is given from the third core edge of core_rst_n, or 8 ns into a link
   reset, until the link is up, and never before both far ends have sent three
-  INIT_ACK flits. No return or response comes from the third core edge of
-  core_rst_n.
+  INIT_ACK flits. The L2 samples returns and responses at the first three core
+  edges after core_rst_n falls, where a return can end after its first beat,
+  and none from the fourth.
 * The L2's return buffer never holds more than 8 beats, and a line starts only
   with 2 free.
 * After every link-down the applied writes of each line at the far end are a
