@@ -123,6 +123,70 @@ for {set round 1} {$round <= 3} {incr round} {
     puts $summary "round $round: [dict size $markers] nets of markers away from the notch, [llength $names] nets within\
         $round um of them routed again"
 }
+
+# route again the nets whose own cuts of one via layer stand closer corner to corner than the deck allows, since the
+# router spaces cuts only between nets; a fresh route of the net alone has cleared such a pair
+proc close_cut_nets {via_name spacing} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set via [[[$block getDataBase] getTech] findVia $via_name]
+    if {$via eq "NULL"} {
+        error "eco: the technology has no via $via_name"
+    }
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set height [expr {[$box yMax] - [$box yMin]}]
+        }
+    }
+    set limit [expr {$spacing * $dbu}]
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set points {}
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getName] eq $via_name} {
+                lappend points [$decoder getPoint]
+            }
+        }
+        set count [llength $points]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $points $i] x0 y0
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $points $j] x1 y1
+                set gap_x [expr {abs($x1 - $x0) - $width}]
+                set gap_y [expr {abs($y1 - $y0) - $height}]
+                if {$gap_x > 0 && $gap_y > 0 && hypot($gap_x, $gap_y) < $limit} {
+                    dict lappend nets [$net getName] [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set round 0
+while {[dict size [set close [close_cut_nets $::env(ECO_CUT_VIA) $::env(ECO_CUT_SPACING)]]] && $round < 3} {
+    incr round
+    puts $summary "round $round: nets with $::env(ECO_CUT_VIA) cuts closer than $::env(ECO_CUT_SPACING) um corner to\
+        corner, at the first cut of each pair: $close"
+    global_route -start_incremental
+    foreach name [dict keys $close] {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts $summary "nets with $::env(ECO_CUT_VIA) cuts too close after the ECO: [dict size $close]"
+if {[dict size $close]} {
+    close $summary
+    error "eco: nets with $::env(ECO_CUT_VIA) cuts too close after three rounds: [dict keys $close]"
+}
 puts $summary "nets of markers away from the notch after the ECO: [dict size [marked_nets $out.drc.rpt]]"
 
 # fill the rows again and tie the new cells to the supply
