@@ -364,3 +364,11 @@ The ECO's timing table, now read with the constraints after extraction, gave cor
 Earlier tries of the step on the same routed databases, in scratch folders: with the new cell legalized outside the fence, the router ended with `Number of violations = 2067` (a corner spacing and an end-of-line keep-out on M4 against VSS beside the new cell), and a second round that rerouted the marked nets from their pins raised it to six `Same Net` markers, so the copy of a fence's leaf now joins the fence's group. With a margin of 10 ps the step also split the 1.475 GHz layout's leaf clknet_leaf_194__021225_ (51.5 ps): `functional setup before the ECO: 1.42 ps, hold 10.86 ps`, 3 ps less setup than without the split.
 
 Each stop of the new steps was seen to fail on a bad setting: `ECO_PORT_SKEW_SHARE=0.01 ECO_PORT_SKEW_MARGIN=-100` on the 1.475 GHz ECO database ended `eco_setup: a core port register is clocked 32.2 ps off the mean, over 6.8 ps` (exit 2), and `CLOCK_SLEW_LIMIT=49 ECO_CLOCK_SLEW_MARGIN=0` on the 1.6 GHz routed database split two leaves and ended `eco_clock: register clock pins at TT still over 49.0 ps on _021626_` (exit 2), a net that a clock gate drives and that the step does not split.
+
+## Runs 1600-6, 33k, 1600-6r and 33r: the cut step of the ECO, commits 8c61531 and f021f4f
+
+Runs 1600-6 and 33k reran the ECO stage of the working build on runs 1600-5 and 33's routed databases at 8 threads. At 1.6 GHz the cut step's one detailed route of the net clknet_leaf_261__021483_ read `[INFO DRT-0199]   Number of violations = 5.` in its 0th iteration, `Number of violations = 0.` in its 1st, and ended `[WARNING DRT-9910] 2064 violations are left after 1 rounds; this layout does not close.` with the notch markers alone (`[INFO LPN-0001] detailed_route: wall 1.07 s, cpu 6.06 s, peak 2586 MB`). The whole ECO stage took 35 s. At 1.475 GHz the step found no pair and the router did not run for it.
+
+A clean clone of f021f4f with an empty build folder then ran `make final GRADE=1600` (run 1600-6r, 6 min 55 s) and `make final` (run 33r, 8 min 38 s) one after the other at 8 threads: gatesyn gave `cells 86715` and `cells 86504` as before, and both final DEFs equal those of runs 1600-6 and 33 (cmp).
+
+With `ECO_CUT_SPACING=0.06` in a scratch folder, at 2 threads, the step rerouted the nets with such pairs in each of its three rounds, 2,970 nets still had one after the third, and laypnr ended `Error: eco.tcl, 189 eco: nets with VIA12 cuts too close after three rounds: _000022_ _000099_ ...` (exit 1).
