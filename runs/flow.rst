@@ -489,3 +489,43 @@ of these runs, with the tool's own report lines, are in tools/flow_runs.md.
      - 2,064 (all at notch pins)
      - 24,416
      - files of commit 6366492 at GRADE=1600, same checkout, side by side with run 33 at 8 threads each; the route and final DEFs equal run 1600-5j's; every lane inside (setup at least 72.5 ps, hold 75.0 ps, skew at most 25.7 ps)
+   * - 1600-6
+     - 2026-12-26 13:26
+     - final (1.6 GHz)
+     - +1.4 (extracted, after the ECO)
+     - 0
+     - +14.4 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,416
+     - run 1600-5's route with the ECO stage of commit 8c61531, in the working build: its new round found one net with two V1 cuts 20.1 nm apart corner to corner (clknet_leaf_261__021483_) and routed it again, leaving no pair; setup and hold moved by at most 0.03 ps; lane table unchanged
+   * - 33k
+     - 2026-12-26 13:29
+     - final (1.475 GHz)
+     - +5.2 (extracted, after the ECO)
+     - 0
+     - +10.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,107
+     - run 33's route with the same ECO stage: no cut pair found, final DEF equal to run 33's byte for byte
+   * - 1600-6r
+     - 2026-12-26 14:04
+     - final (1.6 GHz)
+     - +1.4 (extracted, after the ECO)
+     - 0
+     - +14.4 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,416
+     - files of commit f021f4f in a clean checkout with an empty build folder, 8 threads, 6 min 55 s; synthesized netlist, final netlist and final DEF equal run 1600-6's
+   * - 33r
+     - 2026-12-26 14:15
+     - final (1.475 GHz)
+     - +5.2 (extracted, after the ECO)
+     - 0
+     - +10.9 (core, FF)
+     - 0
+     - 2,064 (all at notch pins)
+     - 24,107
+     - files of commit f021f4f in the same clean checkout, after run 1600-6r, 8 threads, 8 min 38 s; synthesized netlist, final netlist and final DEF equal run 33's

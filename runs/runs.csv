@@ -69,3 +69,5 @@ rec13-1475,cbbe1f6,"sign-off --only exceptions,constrained --record (1.475 GHz)"
 rel12a-1600,cbbe1f6,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),10.2,,12.8,0,2064,,"on flow-1600-5: stopped during the timing audits at 12:00; every ended check passed but drc, one marker of V1.S.2 at (161.69, 198.62) on two V1 cuts of clknet_leaf_261__021483_"
 rec13-1600,cbbe1f6,"sign-off --only exceptions,constrained --record (1.6 GHz)",,,,,,,"on flow-1600-5: both pass; the two audit figures renewed (commit df68ea3)"
 rel12-1475,7506f34,make signoff SIGNOFF_FLAGS=--release (clean checkout),19.1,,10.2,0,2064,,"on flow-33: SIGNOFF PASS ameland_d2d, 29 passed, record 22 of 22; drop 0.873% and 0.894%; core port skew 21.0 ps at SS; clock-pin slew 45.1 ps at TT; own checks pass"
+rel13-1600,f021f4f,make signoff GRADE=1600 SIGNOFF_FLAGS=--release (clean checkout),10.2,,12.8,0,2064,,"on flow-1600-6: SIGNOFF PASS ameland_d2d_1600, 29 passed, drc 4 of 4, record 22 of 22; drop 0.875% and 0.896%; core port skew 25.2 ps at SS; clock-pin slew 45.0 ps at TT; own checks pass"
+rel13-1475,f021f4f,make signoff SIGNOFF_FLAGS=--release (clean checkout),19.1,,10.2,0,2064,,"on flow-33r (equal to flow-33): SIGNOFF PASS ameland_d2d, 29 passed, record 22 of 22; drop 0.873% and 0.894%; core port skew 21.0 ps at SS; clock-pin slew 45.1 ps at TT; own checks pass"
